@@ -1,0 +1,270 @@
+=========================
+RXTL Sizes and Margins
+=========================
+
+.. sectnum::
+   :suffix: .
+
+The main sizes and margins of RXTL are derived here from the cell estimates,
+the kit's macro and track sizes and the rules of the specification. Figures
+that rest on the cell estimates are marked (planned) and are recomputed from
+the first synthesis and floorplan.
+
+Partitions and die
+==================
+
+Cell area
+---------
+
+The average placed cell is taken as 0.155 um\ :sup:`2` (planned). This is one
+scan flop (SDFHx1, 0.364 um\ :sup:`2`) in five cells, with the other gates
+averaging about 0.10 um\ :sup:`2`. The macro sizes come from their LEF views:
+``fakeram7_64x256`` is 33.25 x 46.8 um (1,556.1 um\ :sup:`2`) and
+``fakeregfile_128x64`` is 8.36 x 33.6 um (280.9 um\ :sup:`2`), so a bank
+carries 13,291.5 um\ :sup:`2` of macros.
+
+Partition sizes
+---------------
+
+Utilization is cells plus macros over the partition area. The table below
+gives the area each level needs at its starting utilization and the shape
+chosen for it.
+
+==========  =======  ===============  ===============  ===========  ===============  ==================
+Level       Cells    Cell area        Macro area       Utilization  Area needed      Shape (planned)
+==========  =======  ===============  ===============  ===========  ===============  ==================
+Flit check  65,000   10,075 um²       0                60%          16,792 um²       168 x 100 um
+Bank        50,000   7,750 um²        13,291.5 um²     62%          33,938 um²       189 x 180 um
+Top         30,000   4,650 um²        0                n/a          n/a              168 x 80 um region
+                                                                                     and the north band
+==========  =======  ===============  ===============  ===========  ===============  ==================
+
+The banks take the full height of the partition row, 180 um. The flit check is
+held to 100 um so that the top logic above it is 80 um tall, which the
+output-chain pin segment needs (section Pins per edge segment). At 189 x 180 um
+a bank is at 61.9% and the flit check at 168 x 100 um is at 60.0%. The top's
+own cells fill about 35% of their region, which leaves room for the band's
+repeaters and the spare cells.
+
+Inside a bank the two macro rows are 4 x 33.25 = 133 um wide, which leaves
+56 um for the three logic columns (planned: 22 um inner, 12 um middle, 22 um
+outer). Each macro row is 46.8 um tall, so the middle region between the rows
+is 86.4 um tall.
+
+Die and channels
+----------------
+
+The four channels between the side-by-side partitions are 12 um each, the
+limit. They carry the beat and output-chain buses straight across on M4 and M6
+at matching pin heights, so they need no routing tracks of their own, and they
+hold no standard-cell rows. The die is therefore
+
+* width 4 x 189 + 168 + 4 x 12 = 972 um (planned),
+* height 180 + 15 (north band) = 195 um (planned),
+
+which is 4.98 to 1, the 5:1 outline, and 0.190 mm\ :sup:`2`.
+
+Pins per edge segment
+=====================
+
+M4 (pitch 48 nm) and M6 (pitch 64 nm) give 20.8 and 15.6 tracks per um on a side
+edge, 36.5 in all. The pin budget uses every second track on both layers,
+18.2 pins per um, so that every pin has a free track beside it for access.
+North and south edges use M5 in the same way, 10.4 pins per um. The segments
+are sized below.
+
+=====================  ======================================  =====  ==========  ===============
+Segment                Signals                                 Pins   Edge used   Budget
+=====================  ======================================  =====  ==========  ===============
+Bank, beat             valid, data 1,024, descriptor 144       1,169  64.1 um     66 um (planned)
+Bank, output chain     2 valid, header 192, data 1,024         1,218  66.8 um     68 um (planned)
+Flit check, each side  beat copy                               1,169  64.1 um     66 um (planned)
+Flit check, south      ``mac_``                                1,026  98.5 um     of its 168 um
+Bank, north            head 162, pop 13, scan 24, clock,       205    19.7 um     of 189 um
+                       resets, test, ``bank_index``
+=====================  ======================================  =====  ==========  ===============
+
+The beat segment lies beside the flit check (0 to 100 um) and the chain
+segment beside the top logic (100 to 180 um), on both side edges of every
+bank. At one pin per track the chain would need 33.4 um, which is the margin
+left if pin access proves easy.
+
+Top band height
+===============
+
+The north band carries every east-west top net. Its busiest cut is just east of
+the centre column, and the nets crossing it are counted below.
+
+===========================================================  ====
+Nets                                                         Count
+===========================================================  ====
+Head and pop buses of ``u_bank2`` and ``u_bank3`` (2 x 175)    350
+``ahb_`` ports (87), ``hclk``, ``hresetn``                       89
+Scan ports of the flit check, the top and the western banks   130
+``scan_en``, ``test_mode``, two bank resets, clock spine         5
+Total                                                         574
+===========================================================  ====
+
+The western cut carries 570 (``txl_`` 167, two head and pop buses 350, scan 48,
+others 5). The horizontal layers give 64.2 tracks per um (M2 27.8, M4 20.8,
+M6 15.6). At 60% use the band needs 574 / (0.6 x 64.2) = 14.9 um, so it is
+15 um tall (planned). Global-route overflow at the first floorplan confirms
+it.
+
+Credits per class
+=================
+
+The grant rule of the specification raises the header limit by one and the
+data limit by 8 in the same cycle as long as both fit. From reset both grow
+together until ceil(D/8) + min(H, D) reaches the free lines of the class, with
+D = 8H, so H settles at half the line region. The header region never binds.
+
+=======  ============  ===========  =============  ============  ======================
+Class    Line region   Header       Initial        Initial       Lines charged
+                       region       headers        data          (D/8 + min(H, D))
+=======  ============  ===========  =============  ============  ======================
+P        64            48           32             256 (4 KB)    64
+NP       16            32           8              64 (1 KB)     16
+Cpl      48            48           24             192 (3 KB)    48
+=======  ============  ===========  =============  ============  ======================
+
+The limits settle one step per cycle from E4, so after 32 cycles plus the
+credit unit's pipeline (planned). Outstanding credits never exceed 48 headers
+(the largest header region) and 512 data credits (8 per line of the largest
+line region).
+
+The bound holds against the worst use of the credits because only a TLP with
+data takes lines, and a TLP with d data credits takes ceil(d/8) lines, at most
+d/8 + 1. Summed over the TLPs with data, at most min(H, D) of them, this gives
+D/8 + min(H, D). Note that with this grant order the NP class stops at 8
+headers, because its 64 data credits already charge 8 lines of the 16. A
+stream of reads alone therefore has 8 requests outstanding, not 32.
+
+Beat queue depth
+================
+
+A beat with s segments takes ceil(s/4) slots, and beats arrive at most one per
+cycle. While beats keep arriving, a queue that falls behind by one slot never
+catches up, so the depth needed is one more than the extra slots of the worst
+burst. The worst beat has five segments: a continuing segment, three complete
+minimum-size TLPs and a fourth TLP that continues into the next beat. NOP DWs
+can align every beat this way, so a burst of T TLP starts costs at most
+floor((T - 1)/4) extra slots, and the depth needed is
+1 + floor((T - 1)/4).
+
+The burst is bounded by the header credits outstanding over the three classes,
+including the completions that the transmit layer has reserved. With the
+initial credits above T = 32 + 8 + 24 = 64, which needs 16 beats. The bound is
+reached without NOP padding too, by 3-DW reads and completions and 4-DW posted
+writes packed in a suitable order. The planned depth of 8 beats covers T up to
+32.
+
+Open point: the planned depth of 8 beats covers only half of the credits that
+the grant rule advertises. Either the queue is 16 beats deep, or the credit
+unit holds the sum of outstanding header credits over the classes at 32
+(planned). The assertion on the queue reports the overflow until one of the
+two is built. The link is slower than the beat rate by a factor of 1.05, so at
+least one cycle in 21 brings no beat, which drains the queue between bursts
+but not within one.
+
+Write skid and commit wait
+==========================
+
+Reads of a group take priority, so writes to it wait while it is read. The
+skid is sized by two facts.
+
+* Each class has one read pointer and one write pointer, and each line read or
+  written flips the parity of its pointer. Region sizes are even, so this holds
+  across a wrap, and a discard pop reads its lines like any other pop. With
+  three classes, the reads of group g minus the reads of the other group in any
+  window of cycles are at most 3, and the same holds for writes.
+* A bank takes at most one segment per slot. A slot writes two lines only at
+  the end of a TLP whose first slot wrote none, so n slots write at most n + 1
+  lines.
+
+In a window of n cycles, group g therefore receives at most (n + 4)/2 writes
+and is free of reads for at least (n - 3)/2 cycles, so at most 3 lines of one
+group wait. Enumerating the reachable states of the six pointer parities and
+the two waiting queues gives at most 4 waiting lines in all and a longest wait
+of 6 cycles. The sequence below reaches 4.
+
+=====  ====================  ========================================  =================
+Cycle  Read                  Lines completed                            Waiting after
+=====  ====================  ========================================  =================
+1      P line, group 0       P line, group 0                            1 (group 0)
+2      NP line, group 0      NP line, group 0                           2 (group 0)
+3      Cpl line, group 0     Cpl line, group 0                          3 (group 0)
+4      P line, group 1       end of a P TLP, lines in groups 1 and 0    3 (group 0),
+                                                                        1 (group 1)
+=====  ====================  ========================================  =================
+
+The skid holds 4 lines (planned). The commit latency must cover the
+realigner's stages, the 6-cycle wait and the write edge, so that a pop never
+reads a line before it is written (planned).
+
+Stored header formats
+=====================
+
+A stored header keeps the base header (3 or 4 DW, with DW3 = 0 for 3 DW),
+OHC-A and OHC-B, which is 4 + 1 + 1 = 6 DW, or 192 bits. The formats are shown
+below.
+
+=======================================  ====  =====  =====  ======
+TLP                                      Base  OHC-A  OHC-B  Stored
+=======================================  ====  =====  =====  ======
+MRd32, MWr32, 32-bit atomics             3     0-1    0-1    6 DW
+MRd64, MWr64, 64-bit atomics             4     0-1    0-1    6 DW
+Msg, MsgD                                4     0-1    0-1    6 DW
+Cpl, CplD                                3     0-1    0-1    6 DW
+=======================================  ====  =====  =====  ======
+
+The largest received header is 4 + 3 + 4 = 11 DW, with OHC-C and 4 DW of OHC-E.
+Those two are counted for flow control and then dropped, so every format fits
+the 192-bit word.
+
+Ordered pointer wrap
+====================
+
+Let S be an entry's true posted stamp and C the true posted issued count as the
+bank sees it. Both are 10 bits wide in hardware, and the compare uses
+((C - S) mod 1024) < 512.
+
+A blocked entry (C < S) has S - C posted TLPs stored ahead of it and not yet
+issued. Each of these holds a posted header slot from its split to its pop, so
+there are at most 4 x 48 = 192, plus at most two posted TLPs that the top has
+counted and the bank has not yet seen. The compare then gives at least
+1024 - 194, which is 512 or more, so the entry stays blocked.
+
+An entry is ordered once C >= S. When it commits, C <= S, because a posted TLP
+stored after it commits no earlier and so cannot have issued. The pointer then
+reaches it within the entries ahead of it in its class (at most 47) plus the
+bank's pipeline, during which C grows by at most one per cycle. So C - S is
+below 512 when the entry is compared, and the mark then holds however far C
+runs on. The window of 512 thus separates the two cases with wide margin on
+both sides.
+
+The same bounds make the top's own compare of a head safe, and they make the
+match of a head's ``class_seq`` with its class's issued count unique, because
+the queued TLPs of a class span at most 192 numbers.
+
+Bump pitch and IR split
+=======================
+
+The rail is 0.63 V at SS, so the 2.5% limit is 15.8 mV, of which the top grid
+takes 1.7% (10.7 mV) and a partition 0.8% (5.0 mV). The power estimate is
+0.31 W (planned): the macros take 4 x (8 x 3.0 + 3 x 1.5) = 114 mW, the flit
+check's CRC and FEC trees about 90 mW, and the rest is bank, top and clock
+logic. This is 0.49 A, or 2.6 A/mm\ :sup:`2` over the die.
+
+The bumps sit on a 28 um grid with VDD and VSS alternating, so the nearest
+bump of the same rail is 28 x 1.414 = 39.6 um away, inside the 40 um limit.
+The die holds 34 x 7 = 238 sites, 119 per rail, and each VDD bump feeds about
+4.1 mA (planned).
+
+The top grid's drop between bumps grows with the area each bump feeds, so with
+the square of the pitch. The estimate recorded with finding R25 of the design
+review gave 1.3% to 2.7% at 50 um. At 39.6 um the area per bump is 0.63 of
+that, which gives 0.8% to 1.7%, inside the top's share. The same estimate put
+a partition's own drop at 0.2% to 0.9%, so the partition grid must keep to the
+denser end of its M5 and M6 straps to stay inside 0.8% (planned). Static IR
+analysis at every level with the bump sources checks both shares.

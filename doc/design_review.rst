@@ -1,0 +1,284 @@
+==================
+RXTL Design Review
+==================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and the plan was fixed after each finding. Findings
+R1 to R26 come from the first review. R27 to R31 come from a second review of
+the fixed plan. No test or model has run yet, so every test below is marked
+planned. The table gives each finding with its failing case, severity, fix and
+the test or run planned for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With one summary entry per bank and class, masked until its refresh, a
+       backlog of 512-byte posted writes starts a TLP only every fifth cycle,
+       102 bytes per cycle instead of 128, and 26 for 128-byte TLPs.
+     - high
+     - Head and successor reported per class, refresh within 4 cycles, order
+       kept by stamps instead of age compares.
+     - Workload run of 128-, 256- and 512-byte posted writes and completions
+       with ``out_bytes_per_cycle`` at 128 (planned). Issue pipeline model
+       (planned).
+   * - R2
+     - A beat of ten 3-DW reads passes the CRC and is acknowledged, and the six
+       reads beyond the first four are dropped. They never complete and their
+       credits leak.
+     - high
+     - Beat queue after the accept decision, four segments per slot, a dense
+       beat split over several slots. Only malformed TLPs are dropped, with
+       their credits returned. The queue depth is an open point of the
+       derivations.
+     - Back-to-back flits packed with 3-DW and 4-DW reads up to the granted
+       credits, every TLP delivered once and every credit returned (planned).
+   * - R3
+     - A read waits for non-posted fabric credits while 1,024 posted writes
+       pass it. The age compare wraps and the read waits about 4 us more.
+     - medium
+     - Stamps per class. The sticky bit per head proposed first was not
+       enough, see R27.
+     - The test of R27 (planned).
+   * - R4
+     - A bank streams one TLP's lines from a payload group while another TLP's
+       lines complete into the same group. The group is single-port, the MAC
+       has no backpressure and the output slot is fixed.
+     - medium
+     - Reads have priority and writes wait in a skid buffer. Its size was
+       corrected by R30.
+     - Full-rate input and output with a scoreboard on every payload byte, and
+       the skid assertion (planned).
+   * - R5
+     - A credit bound that charges a line to every header-only TLP caps reads
+       by the non-posted line region instead of the header region.
+     - medium
+     - Lines bounded by D/8 + min(H, D). With the grant order of the
+       specification the NP class still settles at 8 headers, as the
+       derivations show, so reads alone keep 8 outstanding.
+     - Reads-only run that reaches the advertised NPH limit (planned).
+   * - R6
+     - Counters on ``hclk`` fed through pulse synchronizers lose up to two
+       thirds of the corrected-flit events, which come every 1.905 ns.
+     - high
+     - Event counters on ``clk`` beside their sources, read through a snapshot
+       handshake.
+     - A correctable error in every flit, CNT_CORRECTED equal to the flits sent
+       (planned).
+   * - R7
+     - With ``hresetn`` through a synchronizer, the first NONSEQ after release
+       is completed OKAY by a slave still in reset. On ``clk`` a beat or credit
+       sent during the release latency is dropped, and a lost credit never
+       returns.
+     - high
+     - ``hresetn`` used directly, the ``rst_n`` release stated up to E4, and
+       the neighbours reset with ``rst_n``.
+     - Each reset alone in mid-traffic, an AHB access in the first cycle after
+       ``hresetn``, the first beat and credit at E4, resets at minimum length
+       from a random start state and in each cycle of a crossing (planned).
+   * - R8
+     - Flit 100 fails and flits 101 to 104 arrive before the Nak leaves.
+       Accepting them shifts every later number, and Naking each asks for five
+       replays.
+     - high
+     - NAK_SCHEDULED drops later flits without another Nak until E arrives.
+       Only payload flits take numbers, compared on the ring.
+     - Replay model with 2-bit numbers (planned). One corrupted flit, good
+       flits, then replay, with one Nak, no loss, no duplicate and the wrap
+       reached (planned).
+   * - R9
+     - A bank of 62,000 cells at 128-byte lines would pick 64 as nearer the
+       estimate and halve the drain rate.
+     - high
+     - ``LINE_BYTES`` stays 128 unless a level exceeds what sign-off runs in one
+       level. An estimate that is off corrects the planned size.
+     - Cell counts of the first synthesis recorded with the runs (planned).
+   * - R10
+     - About 0.31 W on 0.18 mm\ :sup:`2` through thin M9 with bumps 50 um apart
+       drops about 1.4% in the top against a 1.0% share.
+     - medium
+     - Each rail's bumps at most 40 um apart and named as sources. The split
+       was revised by R25.
+     - Static IR at every level with the bump sources (planned).
+   * - R11
+     - Respin change 1 needs the RO bits, which the base removes as unused, and
+       a spare gate 25 um away costs more than the path has.
+     - high
+     - RO registered in the base and counted in CNT_RO_HELD. One kept AO21 per
+       bank with a kept tie-low input, re-tied high in the respin.
+     - Equivalence of the respin to the changed RTL, sign-off of the respin,
+       base layers unchanged (planned).
+   * - R12
+     - Respin change 2 lacks a corrected bit at the CRC decision, loses an
+       unread spare status bit in synthesis, and a flag on a gated leaf is
+       neither reset nor cleared.
+     - high
+     - Corrected bit carried to the CRC decision, spare status and clear bits
+       through the synchronizers and read mux, spare flop on an ungated leaf.
+     - Base testbench reads STATUS bit 15 as 0, respin testbench sets and
+       clears it (planned).
+   * - R13
+     - About 2,470 pins on the bank's inner edge, of which about 1,970 fit with
+       macros blocking M4 and M6 straps in the way.
+     - medium
+     - Macros set in from the edge, a logic column at the edge, pins up to one
+       per track on M4 and M6, no M6 straps in the pin zones. The derivations
+       count 2,387 pins per side edge.
+     - Pin access and global-route overflow at the first floorplan (planned).
+   * - R14
+     - With scan enable held by case analysis, the ICG passes no edge in the
+       timer, so shift hold behind gates is not repaired.
+     - medium
+     - The flow leaves ``scan_en`` and ``test_mode`` free, only the sign-off
+       modes hold them.
+     - Shift-mode timing at FF in sign-off (planned).
+   * - R15
+     - A signal wire on M1 cannot change in a respin of V1 and above.
+     - medium
+     - Signal routing starts at M2 at every level.
+     - Layer check in CI and the respin's layer comparison (planned).
+   * - R16
+     - The kit's register-file model is single-port and ORs writes, and the
+       SRAM has only a stub.
+     - medium
+     - Own models of both macros from their Liberty and LEF pins.
+     - Testbench and gate simulation on the own models (planned).
+   * - R17
+     - The partner's Ack flits carry its acknowledgement in the sequence field
+       with an implicit own number, and a check against E Naks them. After 1023
+       comes 1.
+     - high
+     - The flit-mode rules restated in the specification.
+     - Replay model (planned). Runs with Ack flits, NOP flits inside a
+       spanning TLP and a wrap past 1023 (planned).
+   * - R18
+     - UpdateFC DLLPs and the partner's Acks in the DLP bytes go nowhere, and a
+       nullified TLP spanning two flits is issued.
+     - high
+     - ``txl_dlp_`` carries the DLP bytes of every good flit. Store and forward,
+       nullified TLPs discarded with their credits returned, EP kept.
+     - DLP bytes of every good flit checked, a nullified spanning TLP never
+       issued and its credits returned, a poisoned TLP issued with EP
+       (planned).
+   * - R19
+     - Popping bank 0 at t and bank 1 at t+1 puts two lines on bank 1's output
+       register in one cycle.
+     - medium
+     - Chain registered in every bank, inner banks delay their own data, equal
+       pop-to-data latency.
+     - Assertion of the fixed pop-to-data latency per bank (planned).
+   * - R20
+     - A refresh of slot s+1 meets the commit of a new header into it and
+       reports the old occupant.
+     - medium
+     - The refresh bypasses a same-cycle write, fixed refresh latency, commit
+       latency covering the skid wait.
+     - Issue pipeline model with a commit and a refresh of one slot (planned).
+       A header arriving into a queue being popped (planned).
+   * - R21
+     - A 512-byte TLP whose second flit is Naked is in neither the outstanding
+       count nor a bank's space during the replay. A root port must advertise
+       infinite completion credits.
+     - medium
+     - Lines taken at split. Infinite completion credits to the link, with
+       ``txl_fc_cpl*`` gating the transmit layer's requests. Trailers not
+       supported.
+     - A TLP spanning a replay into a nearly full bank, completion space never
+       exceeded with the transmit layer gated (planned).
+   * - R22
+     - A 64-bit write with OHC reaches 7 DW, over the 6 DW stored.
+     - low
+     - OHC-C and OHC-E dropped after flow-control accounting, every stored
+       format shown to fit.
+     - A TLP with OHC beyond the stored width (planned).
+   * - R23
+     - With one start per cycle, some mixes of 128-byte TLPs cannot reach
+       128 bytes per cycle.
+     - medium
+     - The workload of each figure is stated and other mixes are measured.
+     - Workload runs over the stated mixes, other rates recorded with the runs
+       (planned).
+   * - R24
+     - The inner bank hands about 1,220 chain bits to a top logic that faces
+       only 36 to 47 um of bank edge, inside a macro row where only M6 can be
+       pinned.
+     - high
+     - Macros set in from both side edges with logic columns, a chain segment
+       of 60 to 68 um, the top logic that tall and the flit check at most about
+       100 um, a pin budget per segment.
+     - Pin access and global-route overflow at the bank edges at the first
+       floorplan (planned).
+   * - R25
+     - At the likely power density the top grid drops 1.3% to 2.7% at 50 um
+       bumps while a partition drops 0.2% to 0.9%, so the split is the wrong
+       way round.
+     - medium
+     - Top 1.7%, partitions 0.8%, bumps at most 40 um apart, power estimated
+       before the grid.
+     - Static IR at every level with the bump sources and the summed-drop
+       script (planned).
+   * - R26
+     - 16 flit check chains give about 1,000 flops each against 340 per bank,
+       and spare flops in 12 um channels have no clock leaf.
+     - low
+     - 32 chains in the flit check and 12 per bank, no rows in the channels.
+     - Scan shift simulation through every chain, spare density script
+       (planned).
+   * - R27
+     - A sticky ordered bit per head protects only the head. Requests queued
+       behind it are compared only when they become the head, by which time
+       the posted count may have wrapped, and they hang until it wraps again.
+     - high
+     - An ordered pointer per bank and class that marks every queued entry,
+       one per cycle.
+     - Three reads waiting in one class while more than 1,024 posted writes
+       pass them, all three issued without delay afterwards (planned).
+   * - R28
+     - The transmit layer reserves completion space for the most completions a
+       request can produce. When fewer or smaller ones arrive, the unused part
+       is never released, and the completion limits run out.
+     - high
+     - ``txl_cpl_*`` reports the tag, last flag and data credits of each issued
+       or discarded completion, and the transmit layer releases the unused
+       reservation at the last one. After a timeout it releases the
+       reservation only when no late completion can arrive, and a late
+       completion takes its space and is returned as usual.
+     - Reads answered with fewer and shorter completions than reserved over a
+       long run, limits never shrinking, and a late completion after a timeout
+       (planned).
+   * - R29
+     - A nullified or malformed TLP leaves a gap in the class sequence or the
+       posted count, and the issue unit waits for it forever.
+     - high
+     - Nullified TLPs are committed as discard heads, popped and counted in
+       turn without sending. Malformed TLPs are dropped before stamping.
+     - Nullified spanning TLPs of each class and malformed TLPs inside a
+       stream, every later TLP issued in order (planned).
+   * - R30
+     - Reads of 1-line TLPs of the three classes can hit one payload group
+       three cycles running, and a skid of two or three lines overflows.
+     - high
+     - Skid of 4 lines and a commit latency that covers a 6-cycle wait, derived
+       for three classes, region wrap and discard pops, with an assertion.
+     - Interleaved 1-line TLPs of all classes with region wraps and discard
+       pops at full input rate, and the skid assertion (planned).
+   * - R31
+     - The header store would need a commit write, an output read and a
+       successor refresh in one cycle, three accesses on a two-port macro.
+     - high
+     - Head and successor headers held in bank registers, one RAM read per pop
+       refills the successor.
+     - Pops to one bank and class in consecutive cycles while headers commit
+       to that class (planned). Issue pipeline model (planned).

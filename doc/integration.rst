@@ -1,0 +1,161 @@
+=======================
+RXTL Integration Notes
+=======================
+
+.. sectnum::
+   :suffix: .
+
+RXTL is placed once per root port on the server processor's I/O die, in a strip
+between the MAC and PHY on the south side and the I/O fabric on the north side.
+The transmit layer connects on the west edge, and AHB and scan on the east
+edge. The ports are listed in the interface document. These notes give what
+the neighbouring blocks must do.
+
+Clocks and resets
+=================
+
+``clk`` enters at the south edge in the centre and ``hclk`` at the east edge.
+The two are asynchronous, and every port belongs to one of them as the
+interface lists. No divided or derived clock crosses the boundary.
+
+``rst_n`` resets the whole port on ``clk``, so the MAC, the transmit layer and
+the fabric port of this root port must be reset from the same source. After it
+the sequence numbers restart, the credit limits to the transmit layer restart
+at 0, and the fabric credit counters are empty. The transmit layer runs flow
+control initialization again, and the fabric sends its initial credits again.
+
+The MAC and the fabric send their first beat and first credit at E4, as the
+specification defines it. ``rst_n`` should be released from a register on
+``clk``, so that every block agrees on E0. If it is released at another time,
+E0 is uncertain by one cycle, and the neighbours must wait one cycle more
+before the first transfer.
+
+``hresetn`` follows AHB-Lite and is released synchronously to ``hclk``. Both
+clocks must run while their reset is asserted. Either reset may be applied
+alone, with the effects that the specification lists.
+
+Transmit layer
+==============
+
+Ack and Nak
+-----------
+
+Each pulse of ``txl_acknak_valid`` asks for one Ack or Nak towards the link
+partner. ``txl_acknak_seq`` is E, the next number expected. The transmit layer
+converts it to the field that the PCI Express Base Specification, Revision 6.0,
+section Flit Sequence Number and Retry, defines for the Ack or Nak it sends.
+
+DLP bytes
+---------
+
+``txl_dlp_`` delivers the DLP bytes of every flit that passes the CRC, also when
+the flit itself is dropped as a duplicate or in NAK_SCHEDULED. The transmit
+layer takes the partner's Ack or Nak of its own flits from the replay command
+and sequence field, and the DLLPs (InitFC, UpdateFC and the rest) from DLP
+bytes 2 to 5. RXTL acts on the NULL bit itself.
+
+Posted and non-posted credits
+-----------------------------
+
+The transmit layer advertises PH, PD, NPH and NPD from the cumulative limits
+on ``txl_fc_``. The limits settle after reset as the derivations show. A value
+sent earlier is smaller but valid, and later UpdateFC DLLPs raise it. The
+outstanding credits stay within the bounds that the derivations give, so the
+limits fit the DLLP fields with a scale factor of 1.
+
+Completion credits
+------------------
+
+The transmit layer advertises infinite completion credits to the link. It uses
+``txl_fc_cplh`` and ``txl_fc_cpld`` to gate its own non-posted requests instead.
+It keeps its own count of reserved completion credits, and it sends a request
+only when the reservation for the request fits below both limits. The
+reservation covers the most completions the request can produce (with the
+partner's read completion boundary and the request's address) and the largest
+total data credits those completions can take, each completion's data rounded
+up to whole 16-byte units.
+
+``txl_cpl_`` reports every completion that is issued to the fabric or popped as
+a discard, in class order. For each report the transmit layer charges one
+header and ``txl_cpl_dcred`` data credits to the request with that tag. At the
+report with ``txl_cpl_last`` = 1 it releases what is left of that request's
+reservation. A report for a tag without a reservation is ignored. A malformed
+completion is dropped without a report, so its request keeps its reservation
+until the timeout rule below releases it.
+
+Completion timeouts
+-------------------
+
+The completion timeout belongs to the transmit layer. When a request times
+out, the transmit layer keeps its reservation until no late completion can
+arrive for it any more, which is its own rule to define. A late completion is
+stored like any other, issued to the fabric, which drops it as unexpected, and
+reported on ``txl_cpl_``. Its space is freed at the pop and returned through
+the limits as usual.
+
+Trailers
+--------
+
+TLP trailers (ECRC and IDE) are not supported. A TLP with a nonzero TS field
+is malformed and dropped with its credits returned. ECRC generation at the
+link partner and IDE on this port must stay disabled, and OHC-C and OHC-E are
+discarded after flow-control accounting.
+
+Fabric
+======
+
+The fabric takes TLPs on the ``fab_tlp_`` channel and returns one header credit
+per TLP and one line credit per 128-byte line on ``fab_crd_``, per class. Its
+initial credits are sent from E4 on. A credit sent before E4 is lost. A
+completion with the Relaxed Ordering bit is held behind older posted requests
+in the base revision. Nullified and malformed TLPs never reach the fabric, and
+poisoned TLPs arrive with EP set.
+
+Registers and interrupt
+=======================
+
+``ahb_irq`` is a level on ``hclk``, high while any enabled STATUS bit is set.
+Software clears it by writing 1 to the STATUS bits. Counters are read by
+writing SNAPSHOT, polling its bit 1 until it reads 0 and then reading the
+counter registers.
+
+Scan
+====
+
+Scan uses ``scan_en``, ``test_mode`` and the chains of ``scan_in`` and
+``scan_out``, mapped as the interface lists. Both clocks shift at the shift
+period of the specification with ``scan_en`` and ``test_mode`` high. No chain
+mixes clocks. The longest chain holds about 540 flops (planned).
+
+Metal-only respin
+=================
+
+The base revision carries two hooks for the next stepping, which changes V1
+and above only. Both revisions are delivered at every level, and the two
+changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Change
+     - Base revision
+     - Respin
+   * - 1
+     - Each bank's completion head has a kept AO21 forming
+       ``posted_ok = stamp_ok | (ro & pass_enable)``, with ``pass_enable`` on a
+       kept tie-low cell.
+     - The input is moved to a kept tie-high cell, so a completion with RO set
+       may pass posted requests.
+   * - 2
+     - The flit check carries a per-flit corrected bit to the CRC decision.
+       ``status_flags[15]`` is tied low and ``status_clear[15]`` is unused, and
+       both are carried to STATUS bit 15 through the synchronizers and read
+       mux.
+     - A spare flop on an ungated ``clk`` leaf near the CRC decision becomes a
+       sticky flag, set when a corrected flit still fails the CRC, read in
+       STATUS bit 15 and cleared by writing 1.
+
+Each change uses at most 30 gates, taken from the spare cells that the
+specification places in the base. Signal routing starts at M2, so no M1 wire
+needs to change.
