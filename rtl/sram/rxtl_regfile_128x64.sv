@@ -1,0 +1,28 @@
+// ============================================================================
+// rxtl_regfile_128x64.sv : two-port 128 x 64 register file wrapper
+// ============================================================================
+module rxtl_regfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Whole-word writes only, so the bit mask is tied high
+  fakeregfile_128x64 u_macro (
+    .wclk      (wclk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (rclk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
