@@ -227,7 +227,11 @@ Each flit is handled by these rules after FEC and CRC.
    when the flit is dropped.
 3. In NAK_SCHEDULED a flit is accepted only if it is a PAYLOAD flit with an
    explicit number equal to E. It then sets E = next(E), L = its number, mode
-   NORMAL and B = 0, and sends Ack(E). Every other flit is dropped silently.
+   NORMAL and B = 0, and sends Ack(E). An explicit PAYLOAD flit that is a
+   duplicate (d from 1 to 511, as in rule 5) is dropped and answered with
+   Nak(E) again, and the mode stays NAK_SCHEDULED. Every other flit is dropped
+   silently. The repeated Nak is needed because a lost Nak and lost Acks would
+   otherwise leave the partner replaying flits that are dropped unanswered.
 4. In NORMAL with B > 0, a good flit with B = 2 or PFP = 1 is dropped, Nak(E)
    is sent, the mode becomes NAK_SCHEDULED and B = 0. Otherwise B is set to 0
    and rule 5 applies.
