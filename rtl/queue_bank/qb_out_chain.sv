@@ -10,7 +10,6 @@ module qb_out_chain
   input  logic                 inner,
 
   input  logic                 pop,
-  input  logic                 pop_discard,
   input  logic [HDR_BITS-1:0]  pop_hdr,
 
   input  logic                 line_valid,
@@ -59,12 +58,14 @@ module qb_out_chain
     hdr_late_q <= hdr_q;
   end
 
+  // A discard pop also sends its header, so that the top can report a
+  // discarded completion's tag; the top keeps it off the fabric channel
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hdr_valid_q      <= 1'b0;
       hdr_late_valid_q <= 1'b0;
     end else begin
-      hdr_valid_q      <= pop & ~pop_discard;
+      hdr_valid_q      <= pop;
       hdr_late_valid_q <= hdr_valid_q;
     end
   end

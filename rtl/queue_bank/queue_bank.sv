@@ -277,7 +277,6 @@ module queue_bank
     .test_enable       (test_enable),
     .inner             (inner),
     .pop               (pop_q),
-    .pop_discard       (pop_discard),
     .pop_hdr           (pop_hdr),
     .line_valid        (line_valid),
     .line_group        (line_group),
