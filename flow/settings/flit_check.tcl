@@ -1,0 +1,66 @@
+# ==============================================================================
+# flit_check.tcl : layout settings of the flit check
+# ==============================================================================
+
+source [file join [file dirname [info script]] strip.tcl]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set die_area            [list 0 0 {*}$flit_check_size]
+set core_area           $flit_check_core
+set target_utilization  60
+set min_routing_layer   M2
+set max_routing_layer   M6
+set clock_routing_layer M4
+set macro_halo          2.0
+set macro_rows          {}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# The two beat copies leave from the side edges in the banks' beat segment.
+# The MAC beat enters from the south edge on every third M5 track, centred,
+# and the top's mac_ pins sit straight below.
+set side_pins {
+  left  beat  {beat_w_valid beat_w_desc beat_w_data}
+  right beat  {beat_e_valid beat_e_desc beat_e_data}
+}
+set south_pins          {mac_valid mac_first mac_data}
+set south_layer         M5
+set south_track_step    3
+set north_pins          {clk rst_n scan_en test_mode txl_ beat_take_ status_}
+set north_layers        {M5}
+
+set pin_sides {
+  mac_       bottom
+  beat_w_    left
+  beat_e_    right
+  beat_take_ top
+  txl_       top
+  status_    top
+  scan_      top
+  test_mode  top
+  clk        top
+  rst_n      top
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set pdn_m5              {width 0.12  spacing 0.072 pitch 2.16 offset 1.50}
+set pdn_m6              {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set pdn_pin_layer       M6
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density       0.68
+# Repair may spend 20% of area per 1% of period: the trees are wire-bound
+# and the core has room (-84 against -97 ps placed, at the same area).
+set place_area_per_period 20
+# Chains run in vertical stripes, down and back up, so each starts and ends
+# below its own pair of scan pins on the north edge.
+set scan_stripes        vertical
+set scan_chains         32
+set tap_distance        25

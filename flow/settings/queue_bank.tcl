@@ -1,0 +1,86 @@
+# ==============================================================================
+# queue_bank.tcl : layout settings of the queue bank
+# ==============================================================================
+
+source [file join [file dirname [info script]] strip.tcl]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set die_area            [list 0 0 {*}$bank_size]
+set core_area           $bank_core
+set target_utilization  62
+set min_routing_layer   M2
+set max_routing_layer   M6
+set clock_routing_layer M4
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The design is drawn as the east banks see it: inner edge west, outer edge
+# east. Payload macros stand back to back in pairs, pins outward, in a north
+# and a south row. The logic columns are 23 um at the inner edge (beat and
+# chain buses), 15.5 um between the pairs (two pin edges) and 17.1 um at the
+# outer edge. The header regfiles hang below the north row next to the
+# summary and pop logic; the band between the rows is 108 um of logic.
+# Names are matched as glob patterns against the instance names, in the
+# order of a sort, so that the RTL's hierarchy names may change.
+set macro_halo          2.0
+set macro_rows {
+  fakeram7_64x256 {
+    {25.164  1.104   R0} {58.414  1.104   MY} {107.136 1.104   R0} {140.386 1.104   MY}
+    {25.164  155.664 R0} {58.414  155.664 MY} {107.136 155.664 R0} {140.386 155.664 MY}
+  }
+  fakeregfile_128x64 {
+    {72.036  120.048 R0} {87.048  120.048 R0} {102.060 120.048 R0}
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Side edges by segment: edge segment {ports in slot order}. Bit i of a bus
+# sits at the same height on both edges, so the beat and the chain cross
+# every channel straight.
+set side_pins {
+  left  beat  {beat_in_valid beat_in_desc beat_in_data}
+  right beat  {beat_out_valid beat_out_desc beat_out_data}
+  left  chain {out_hdr_valid out_data_valid out_hdr out_data}
+  right chain {out_in_hdr_valid out_in_data_valid out_in_hdr out_in_data}
+}
+set north_pins          {clk rst_n scan_en test_mode bank_index head_ pop_}
+set north_layers        {M5}
+
+# Edges that each port prefix may use (checked on the placed design).
+set pin_sides {
+  beat_in_   left
+  beat_out_  right
+  out_in_    right
+  out_       left
+  head_      top
+  pop_       top
+  scan_      top
+  test_mode  top
+  clk        top
+  rst_n      top
+  bank_index top
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# M5 and M6 straps at the platform's block pitch; M6 straps stay inside the
+# core, so the 2.16 um pin strips at the side edges carry no strap.
+set pdn_m5              {width 0.12  spacing 0.072 pitch 2.16 offset 1.50}
+set pdn_m6              {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set pdn_pin_layer       M6
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density       0.70
+# Chains run in vertical stripes, down and back up, so each starts and ends
+# below its own pair of scan pins on the north edge.
+set scan_stripes        vertical
+set scan_chains         12
+set tap_distance        25
