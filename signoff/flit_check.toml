@@ -1,0 +1,89 @@
+# ============================================================================
+# flit_check.toml : sign-off of the flit check partition
+# ============================================================================
+include = "signoff/flit_check.limits.toml"
+design  = "designs/flit_check.json"
+patience = 2
+
+[files]
+synth = "build/flit_check/1_synth.v"
+def   = "build/flit_check/$layout.def"
+gds       = "build/flit_check/$layout.gds"
+
+[vars]
+layout = "6_final"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name      = "func"
+sdc       = ["constraints/flit_check.func.sdc"]
+
+[[mode]]
+name      = "shift"
+sdc       = ["constraints/flit_check.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The partition's share of the top budgets, as its constraints derive them,
+# in both modes.
+[[timing.port]]
+name      = "mac_*"
+input_ns  = [0.0, 0.380]
+
+[[timing.port]]
+name      = "beat_w_*"
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name      = "beat_e_*"
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name      = "txl_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "beat_take_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "status_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.600]
+
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 0.600]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold      = { scan_en = 0, test_mode = 0 }
+ports     = ["scan_in*", "scan_out*"]
+stage     = "layout"
+reason    = "scan flops are swapped in and the chains stitched after floorplan; the ports stand in the RTL with scan_out tied low"

@@ -1,0 +1,125 @@
+# ============================================================================
+# rxtl.toml : sign-off of the RXTL top level
+# ============================================================================
+include = ["signoff/rxtl.limits.toml", "signoff/rxtl.bumps.toml"]
+design  = "designs/rxtl.json"
+patience = 3
+
+[files]
+synth = "build/rxtl/1_synth.v"
+def   = "build/rxtl/$layout.def"
+gds       = "build/rxtl/$layout.gds"
+
+[vars]
+layout       = "6_final"
+block_layout = "6_final"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name      = "func"
+sdc       = ["constraints/rxtl.func.sdc"]
+
+[[mode]]
+name      = "shift"
+sdc       = ["constraints/rxtl.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened partitions and their macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name      = "flit_check"
+lef       = "build/flit_check/views/flit_check.lef"
+gds       = "build/flit_check/$block_layout.gds"
+lib       = { slow = "build/flit_check/views/flit_check_slow.lib", typical = "build/flit_check/views/flit_check_typical.lib", fast = "build/flit_check/views/flit_check_fast.lib" }
+
+[[macro]]
+name      = "queue_bank"
+lef       = "build/queue_bank/views/queue_bank.lef"
+gds       = "build/queue_bank/$block_layout.gds"
+lib       = { slow = "build/queue_bank/views/queue_bank_slow.lib", typical = "build/queue_bank/views/queue_bank_typical.lib", fast = "build/queue_bank/views/queue_bank_fast.lib" }
+
+[[macro]]
+name      = "fakeram7_64x256"
+model     = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name      = "fakeregfile_128x64"
+model     = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The specification's budgets hold in scan shift too, and the scan and test
+# ports get 200 ps outside in both modes.
+[[timing.port]]
+name      = "mac_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.340]
+
+[[timing.port]]
+name      = "txl_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name      = "fab_tlp_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name      = "fab_crd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name      = "hresetn"
+input_ns  = [0.0, 1.1]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.200]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold      = { scan_en = 0, test_mode = 0 }
+ports     = ["scan_in*", "scan_out*"]
+stage     = "layout"
+reason    = "scan flops are swapped in and the chains stitched after floorplan; the ports stand in the RTL with scan_out tied low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme    = "synchroniser"
+from      = ["rst_n"]
+reason    = "asynchronous reset pin; two-flop synchronizer, then a registered distribution tree"
+
+[[crossing]]
+scheme    = "synchroniser"
+from      = ["*req_q", "*ack_q"]
+reason    = "four-phase handshake request and acknowledge between clk and hclk (counter snapshot, sequence number copy, status clears)"
+
+[[crossing]]
+scheme    = "synchroniser"
+from      = ["u_flit_check/status_flags*", "*queue_full_seen*"]
+reason    = "sticky status flags on clk, each synchronized into hclk for the STATUS register"
+
+[[crossing]]
+scheme    = "qualified"
+from      = ["u_check_counters.snapshot*", "u_issue_counters.snapshot*", "u_status_clk.seq_hold*", "u_regfile.snapshot_clear*"]
+reason    = "counter snapshots, the expected sequence number and the clear-on-snapshot choice, held through a handshake and sampled once its synchronized request or acknowledge arrives"
