@@ -1,0 +1,2290 @@
+// ============================================================================
+// rxtl_tb.sv
+// Self-checking top-level testbench of RXTL
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rxtl_tb;
+  import rxtl_ref_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  logic clk     = 1'b0;
+  logic hclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic hresetn = 1'b0;
+  real  clk_period = 0.952;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.952;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // Offset start keeps hclk edges away from clk edges at first
+  initial begin
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  logic          mac_valid = 1'b0;
+  logic          mac_first = 1'b0;
+  logic [1023:0] mac_data  = '0;
+  logic          txl_acknak_valid;
+  logic          txl_acknak_nak;
+  logic [9:0]    txl_acknak_seq;
+  logic          txl_dlp_valid;
+  logic [47:0]   txl_dlp_data;
+  logic [11:0]   txl_fc_ph;
+  logic [15:0]   txl_fc_pd;
+  logic [11:0]   txl_fc_nph;
+  logic [15:0]   txl_fc_npd;
+  logic [11:0]   txl_fc_cplh;
+  logic [15:0]   txl_fc_cpld;
+  logic          txl_cpl_valid;
+  logic [13:0]   txl_cpl_tag;
+  logic          txl_cpl_last;
+  logic [5:0]    txl_cpl_dcred;
+  logic          fab_tlp_hdr_valid;
+  logic [191:0]  fab_tlp_hdr;
+  logic [1:0]    fab_tlp_class;
+  logic          fab_tlp_data_valid;
+  logic [1023:0] fab_tlp_data;
+  logic          fab_tlp_data_last;
+  logic [2:0]    fab_crd_hdr  = 3'b000;
+  logic [2:0]    fab_crd_data = 3'b000;
+  logic          ahb_hsel   = 1'b0;
+  logic [11:0]   ahb_haddr  = '0;
+  logic [1:0]    ahb_htrans = 2'b00;
+  logic          ahb_hwrite = 1'b0;
+  logic [2:0]    ahb_hsize  = 3'b010;
+  logic [31:0]   ahb_hwdata = '0;
+  logic          ahb_hready;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_irq;
+  logic          scan_en   = 1'b0;
+  logic          test_mode = 1'b0;
+  logic [88:0]   scan_in   = '0;
+  logic [88:0]   scan_out;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  rxtl dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .mac_valid          (mac_valid),
+    .mac_first          (mac_first),
+    .mac_data           (mac_data),
+    .txl_acknak_valid   (txl_acknak_valid),
+    .txl_acknak_nak     (txl_acknak_nak),
+    .txl_acknak_seq     (txl_acknak_seq),
+    .txl_dlp_valid      (txl_dlp_valid),
+    .txl_dlp_data       (txl_dlp_data),
+    .txl_fc_ph          (txl_fc_ph),
+    .txl_fc_pd          (txl_fc_pd),
+    .txl_fc_nph         (txl_fc_nph),
+    .txl_fc_npd         (txl_fc_npd),
+    .txl_fc_cplh        (txl_fc_cplh),
+    .txl_fc_cpld        (txl_fc_cpld),
+    .txl_cpl_valid      (txl_cpl_valid),
+    .txl_cpl_tag        (txl_cpl_tag),
+    .txl_cpl_last       (txl_cpl_last),
+    .txl_cpl_dcred      (txl_cpl_dcred),
+    .fab_tlp_hdr_valid  (fab_tlp_hdr_valid),
+    .fab_tlp_hdr        (fab_tlp_hdr),
+    .fab_tlp_class      (fab_tlp_class),
+    .fab_tlp_data_valid (fab_tlp_data_valid),
+    .fab_tlp_data       (fab_tlp_data),
+    .fab_tlp_data_last  (fab_tlp_data_last),
+    .fab_crd_hdr        (fab_crd_hdr),
+    .fab_crd_data       (fab_crd_data),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (ahb_hready),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_irq            (ahb_irq),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ==========================================================================
+  // Limits and register map
+  // ==========================================================================
+
+  localparam int     ACKNAK_LIMIT  = 8;
+  localparam int     ELIGIBLE_LIMIT = 7;
+  localparam int     COMMIT_MARGIN = 48;
+  localparam int     CREDIT_LAG    = 8;
+  localparam int     FC_LAG        = 8;
+  localparam longint NEVER         = 64'h3fff_ffff_ffff_ffff;
+
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_CTRL      = 12'h004;
+  localparam logic [11:0] REG_STATUS    = 12'h008;
+  localparam logic [11:0] REG_IRQ_EN    = 12'h00C;
+  localparam logic [11:0] REG_SNAPSHOT  = 12'h010;
+  localparam logic [11:0] REG_CNT_BASE  = 12'h020;
+  localparam logic [11:0] REG_SEQ       = 12'h040;
+
+  localparam int CNT_CORRECTED = 0;
+  localparam int CNT_CRC_FAIL  = 1;
+  localparam int CNT_NAK       = 2;
+  localparam int CNT_ACCEPTED  = 3;
+  localparam int CNT_RO_HELD   = 4;
+  localparam int CNT_TLP_P     = 5;
+  localparam int CNT_TLP_NP    = 6;
+  localparam int CNT_TLP_CPL   = 7;
+
+  // Corruption kinds
+  localparam int C_NONE       = 0;
+  localparam int C_ONE        = 1;
+  localparam int C_ALL3       = 2;
+  localparam int C_UNC_EQUAL  = 3;
+  localparam int C_CRC        = 4;
+  localparam int C_MISCORRECT = 5;
+  localparam int C_UNC_NOPOS  = 6;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  longint cycle = 0;
+  int     errors = 0;
+  string  test_name = "";
+  longint watchdog_cycles = 20000;
+
+  receiver_c    receiver = new();
+  transmitter_c partner  = new();
+
+  // Reset windows in clk cycles
+  longint reset_assert_cycle = 0;
+  longint release_edge       = NEVER;
+
+  // MAC driver
+  typedef struct packed {
+    logic          valid;
+    logic          first;
+    logic [1023:0] data;
+  } beat_t;
+
+  beat_t  beat_queue[$];
+
+  localparam logic [2:0] OP_PAYLOAD  = 3'd0;
+  localparam logic [2:0] OP_FILLER   = 3'd1;
+  localparam logic [2:0] OP_NUMBERED = 3'd2;
+  localparam logic [2:0] OP_IDLE     = 3'd3;
+  localparam logic [2:0] OP_BEAT0    = 3'd4;
+  localparam logic [2:0] OP_BEAT1    = 3'd5;
+  localparam logic [2:0] OP_IMPLICIT = 3'd6;
+
+  typedef struct packed {
+    logic [2:0] op;
+    logic [2:0] kind;
+    logic       implicit_number;
+    logic [1:0] flit_type;
+    logic [9:0] seq;
+  } mac_command_t;
+
+  mac_command_t mac_commands[$];
+  bit     auto_source     = 1'b0;
+  bit     fill_mode       = 1'b0;
+  int     implicit_percent = 0;
+  int     filler_percent  = 0;
+  int     corrupt_every   = C_NONE;
+  int     corrupt_queue[$];
+  bit     corrupt_after_span = 1'b0;
+  bit     corrupt_pending = 1'b0;
+  int     fillers_inside_span = 0;
+  int     flits_sent      = 0;
+  longint first_capture   = -1;
+
+  // Partner TLPs waiting for credits, by class
+  tlp_c   pending[3][$];
+  int     rr_class = 0;
+  int     consumed_hdr[3];
+  int     consumed_data[3];
+  int     fc_hdr_view[3];
+  int     fc_data_view[3];
+  int     fc_hdr_last[3];
+  int     fc_data_last[3];
+  int     fc_hist_hdr[3][16];
+  int     fc_hist_data[3][16];
+  int     fc_hist_cons_hdr[3][16];
+  int     fc_hist_cons_data[3][16];
+  int     tag_counter = 0;
+  bit     ro_sent = 1'b0;
+
+  // Expectations
+  typedef struct packed {
+    logic        nak;
+    logic [9:0]  seq;
+    logic [63:0] capture;
+  } acknak_t;
+
+  acknak_t     ack_expect[$];
+  logic [47:0] dlp_expect[$];
+  tlp_c        exp_class[3][$];
+  tlp_c        cpl_expect[$];
+  int          ack_latency = -1;
+  bit          auto_replay = 1'b1;
+
+  // Scoreboard
+  tlp_c   data_tlp = null;
+  tlp_c   issue_tlp = null;
+  int     data_line = 0;
+  longint bus_free = 0;
+  int     posted_done = 0;
+  int     issued[3];
+  int     occ_hdr[4][3];
+  int     occ_lines[4][3];
+  int     added_hdr[4][3];
+  int     added_lines[4][3];
+  int     added_hist_hdr[4][3][16];
+  int     added_hist_lines[4][3][16];
+  longint p_issue_time[int];
+
+  // Pop-to-eligible check
+  bit     eligible_check = 1'b1;
+  longint last_issue[4][3];
+  longint last_total_starts[4][3];
+  longint last_class_starts[4][3];
+  bit     last_valid[4][3];
+  longint class_last_issue[3];
+  longint total_starts = 0;
+  longint class_starts[3];
+  longint last_short_hdr[3];
+  longint last_short_lines[3];
+  int     eligible_checked = 0;
+
+  // Fabric model
+  int     fab_cap_hdr[3]   = '{64, 64, 64};
+  int     fab_cap_lines[3] = '{128, 128, 128};
+  bit     fab_hold[3]      = '{1'b0, 1'b0, 1'b0};
+  int     fab_budget_hdr[3];
+  int     fab_budget_lines[3];
+  int     fab_random_hold = 0;
+  int     sink_delay = 4;
+  int     owed_hdr[3];
+  int     owed_lines[3];
+  int     granted_hdr[3];
+  int     granted_lines[3];
+  int     granted_hdr_prev[3];
+  int     granted_lines_prev[3];
+  int     granted_hist_hdr[3][16];
+  int     granted_hist_lines[3][16];
+  int     used_hdr[3];
+  int     used_lines[3];
+
+  typedef struct packed {
+    logic [63:0] when;
+    logic [1:0]  cls;
+    logic [3:0]  lines;
+  } sink_t;
+
+  sink_t  sink_queue[$];
+
+  // Status bits the registers must and may show
+  logic [15:0] status_must = '0;
+  logic [15:0] status_may  = '0;
+  int          counter_base[8];
+
+  // Figures
+  bit     measure_in = 1'b0;
+  longint in_first = -1;
+  longint in_last  = -1;
+  int     in_accepted = 0;
+  longint in_tlp_bytes = 0;
+  bit     measure_out = 1'b0;
+  longint out_first = -1;
+  longint out_last  = -1;
+  longint out_bytes = 0;
+  longint out_starts = 0;
+  longint out_first_start = -1;
+  longint out_last_start = -1;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL: [%s] %s (cycle %0d, %0t)", test_name, message, cycle, $time);
+  endfunction
+
+  function automatic longint max_long(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // ==========================================================================
+  // Clearing on rst_n
+  // ==========================================================================
+
+  function automatic void clear_clk_side();
+    reset_assert_cycle = cycle;
+    release_edge = NEVER;
+    receiver.reset();
+    partner.reset();
+    beat_queue.delete();
+    mac_commands.delete();
+    corrupt_queue.delete();
+    corrupt_pending = 1'b0;
+    ack_expect.delete();
+    dlp_expect.delete();
+    cpl_expect.delete();
+    data_tlp = null;
+    data_line = 0;
+    bus_free = 0;
+    posted_done = 0;
+    p_issue_time.delete();
+    sink_queue.delete();
+    total_starts = 0;
+    for (int c = 0; c < 3; c++) begin
+      pending[c].delete();
+      exp_class[c].delete();
+      consumed_hdr[c] = 0;
+      consumed_data[c] = 0;
+      fc_hdr_view[c] = 0;
+      fc_data_view[c] = 0;
+      fc_hdr_last[c] = 0;
+      fc_data_last[c] = 0;
+      issued[c] = 0;
+      owed_hdr[c] = fab_cap_hdr[c];
+      owed_lines[c] = fab_cap_lines[c];
+      granted_hdr[c] = 0;
+      granted_lines[c] = 0;
+      granted_hdr_prev[c] = 0;
+      granted_lines_prev[c] = 0;
+      used_hdr[c] = 0;
+      used_lines[c] = 0;
+      fab_budget_hdr[c] = 0;
+      fab_budget_lines[c] = 0;
+      class_last_issue[c] = -NEVER;
+      class_starts[c] = 0;
+      last_short_hdr[c] = 0;
+      last_short_lines[c] = 0;
+      for (int i = 0; i < 16; i++) begin
+        granted_hist_hdr[c][i] = 0;
+        granted_hist_lines[c][i] = 0;
+        fc_hist_hdr[c][i] = 0;
+        fc_hist_data[c][i] = 0;
+        fc_hist_cons_hdr[c][i] = 0;
+        fc_hist_cons_data[c][i] = 0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        occ_hdr[b][c] = 0;
+        occ_lines[b][c] = 0;
+        added_hdr[b][c] = 0;
+        added_lines[b][c] = 0;
+        for (int i = 0; i < 16; i++) begin
+          added_hist_hdr[b][c][i] = 0;
+          added_hist_lines[b][c][i] = 0;
+        end
+        last_valid[b][c] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 8; i++)
+      counter_base[i] = 0;
+    status_must = '0;
+    status_may = '0;
+    ro_sent = 1'b0;
+    measure_in = 1'b0;
+    measure_out = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle work on clk: monitors, then fabric, then MAC
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    monitor_outputs();
+    drive_fabric();
+    drive_mac();
+    watch_drain();
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL: [%s] watchdog at cycle %0d", test_name, cycle);
+      $finish;
+    end
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // MAC driver and receiver model
+  // ==========================================================================
+
+  function automatic flit_t corrupt(flit_t flit, int kind);
+    flit_t  result;
+    flit_t  fixed;
+    check_t check;
+    int     k;
+    int     j;
+    int     j2;
+    case (kind)
+      C_ONE: begin
+        k = $urandom_range(0, 2);
+        return inject_correctable(flit, k, $urandom_range(0, interleave_length(k) - 1), 8'($urandom_range(1, 255)));
+      end
+      C_ALL3: begin
+        result = flit;
+        for (k = 0; k < 3; k++)
+          result = inject_correctable(result, k, $urandom_range(0, interleave_length(k) - 1), 8'($urandom_range(1, 255)));
+        return result;
+      end
+      C_UNC_EQUAL: begin
+        k = $urandom_range(0, 2);
+        j = $urandom_range(0, 40);
+        j2 = $urandom_range(41, interleave_length(k) - 1);
+        return inject_uncorrectable(flit, k, j, j2, 8'($urandom_range(1, 255)));
+      end
+      C_CRC:
+        return inject_crc_error(flit, $urandom_range(0, 241), 8'($urandom_range(1, 255)));
+      C_MISCORRECT, C_UNC_NOPOS: begin
+        // Random double errors in one interleave until the decoder gives the wanted outcome
+        for (int attempt = 0; attempt < 2000; attempt++) begin
+          k = $urandom_range(0, 2);
+          j = $urandom_range(0, 40);
+          j2 = $urandom_range(41, interleave_length(k) - 1);
+          result = put_byte(flit, 3*j+k, get_byte(flit, 3*j+k) ^ 8'($urandom_range(1, 255)));
+          result = put_byte(result, 3*j2+k, get_byte(result, 3*j2+k) ^ 8'($urandom_range(1, 255)));
+          check = check_flit(result, fixed);
+          if (kind == C_MISCORRECT && check.corrected && !check.crc_ok)
+            return result;
+          if (kind == C_UNC_NOPOS && check.uncorrectable)
+            return result;
+        end
+        fail("no corruption of the wanted kind found");
+        return flit;
+      end
+      default:
+        return flit;
+    endcase
+  endfunction
+
+  function automatic int next_corruption();
+    if (corrupt_pending) begin
+      corrupt_pending = 1'b0;
+      return C_CRC;
+    end
+    if (corrupt_queue.size() > 0)
+      return corrupt_queue.pop_front();
+    return corrupt_every;
+  endfunction
+
+  function automatic bit credit_fits(int c, int dcred);
+    int headers;
+    int data;
+    headers = (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF;
+    data = (fc_data_view[c] - consumed_data[c]) & 16'hFFFF;
+    return headers >= 1 && headers < 2048 && data >= dcred && data < 32768;
+  endfunction
+
+  // Hand waiting TLPs to the transmitter as credits allow, round robin over classes
+  function automatic void feed_partner();
+    int  c;
+    bit  found;
+    tlp_c t;
+    while (partner.queue.size() < 2) begin
+      found = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        c = (rr_class + i) % 3;
+        if (pending[c].size() == 0)
+          continue;
+        t = pending[c][0];
+        if (credit_fits(c, t.dcred)) begin
+          void'(pending[c].pop_front());
+          consumed_hdr[c] = (consumed_hdr[c] + 1) & 12'hFFF;
+          consumed_data[c] = (consumed_data[c] + t.dcred) & 16'hFFFF;
+          partner.queue.push_back(t);
+          rr_class = (c + 1) % 3;
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found)
+        break;
+    end
+  endfunction
+
+  function automatic int pending_count();
+    return pending[0].size() + pending[1].size() + pending[2].size();
+  endfunction
+
+  function automatic bit source_flit(output flit_t flit, output int kind);
+    int seq;
+    bit implicit_number;
+    bit spanning;
+    feed_partner();
+    spanning = (partner.current != null);
+    if (!partner.replaying && filler_percent > 0 && $urandom_range(0, 99) < filler_percent
+        && (partner.busy() || fill_mode)) begin
+      if (spanning)
+        fillers_inside_span++;
+      flit = partner.filler_flit(($urandom_range(0, 1) == 0) ? FT_IDLE : FT_NOP);
+      kind = next_corruption();
+      return 1'b1;
+    end
+    if (!(partner.busy() || fill_mode))
+      return 1'b0;
+    implicit_number = !partner.replaying && ($urandom_range(0, 99) < implicit_percent);
+    flit = partner.payload_flit(implicit_number, seq);
+    in_tlp_bytes += (measure_in ? 4 * partner.packed_dws : 0);
+    kind = next_corruption();
+    if (corrupt_after_span && partner.current != null && partner.current.force_span) begin
+      corrupt_pending = 1'b1;
+      corrupt_after_span = 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void expect_tlp(tlp_c split);
+    if (split.malformed) begin
+      status_must[ST_MALFORMED] = 1'b1;
+      return;
+    end
+    if (split.nullified)
+      status_must[ST_NULLIFIED] = 1'b1;
+    exp_class[split.cls].push_back(split);
+    if (split.cls == CLS_CPL)
+      cpl_expect.push_back(split);
+    if (!split.nullified) begin
+      occ_hdr[split.bank][split.cls]++;
+      occ_lines[split.bank][split.cls] += split.lines;
+      added_hdr[split.bank][split.cls]++;
+      added_lines[split.bank][split.cls] += split.lines;
+    end
+  endfunction
+
+  function automatic void note_result(rx_result_t result, longint capture);
+    acknak_t entry;
+    if (!result.flit_done)
+      return;
+    if (first_capture < 0)
+      first_capture = capture - 1;
+    if (result.good)
+      dlp_expect.push_back(result.dlp);
+    if (result.decision != 2'(DEC_NONE)) begin
+      entry.nak = (result.decision == 2'(DEC_NAK));
+      entry.seq = result.ack_seq;
+      entry.capture = 64'(capture - 1);
+      ack_expect.push_back(entry);
+    end
+    if (result.corrected)
+      status_must[ST_CORRECTED] = 1'b1;
+    if (result.uncorrectable) begin
+      status_must[ST_UNCORRECTABLE] = 1'b1;
+      status_may[ST_CRC_FAIL] = 1'b1;
+    end
+    else if (result.framing || !result.good) begin
+      status_must[ST_CRC_FAIL] = 1'b1;
+    end
+    if (result.decision == 2'(DEC_NAK))
+      status_must[ST_NAK] = 1'b1;
+    if (result.duplicate)
+      status_must[ST_DUPLICATE] = 1'b1;
+    if (measure_in) begin
+      if (in_first < 0)
+        in_first = capture - 1;
+      in_last = capture;
+      if (result.accepted)
+        in_accepted++;
+    end
+    while (receiver.splitter.done.size() > 0)
+      expect_tlp(receiver.splitter.done.pop_front());
+  endfunction
+
+  // A directed command, else the automatic source, makes the next flit
+  function automatic bit command_flit(output flit_t flit, output int kind);
+    mac_command_t command;
+    int           seq;
+    command = mac_commands.pop_front();
+    kind = int'(command.kind);
+    case (command.op)
+      OP_PAYLOAD: begin
+        feed_partner();
+        flit = partner.payload_flit(command.implicit_number, seq);
+      end
+      OP_FILLER:
+        flit = partner.filler_flit(command.flit_type);
+      OP_NUMBERED:
+        flit = partner.numbered_flit(int'(command.seq), '0);
+      OP_IMPLICIT:
+        flit = partner.make_flit(partner.replay_area[command.seq], FT_PAYLOAD, CMD_ACK,
+                                 partner.replay_null[command.seq], $urandom_range(1, 1023));
+      OP_BEAT0, OP_BEAT1: begin
+        flit = partner.filler_flit(FT_NOP);
+        beat_queue.push_back({1'b1, command.op == OP_BEAT0, flit[1023:0]});
+        return 1'b0;
+      end
+      default: begin
+        beat_queue.push_back({1'b0, 1'b0, 1024'h0});
+        return 1'b0;
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic drive_mac();
+    beat_t       beat;
+    flit_t       flit;
+    bit          made;
+    int          kind;
+    rx_result_t  result;
+    beat.valid = 1'b0;
+    beat.first = ($urandom_range(0, 1) == 1);
+    beat.data = {32{$urandom()}};
+    if (cycle + 1 >= release_edge) begin
+      if (beat_queue.size() == 0) begin
+        made = 1'b0;
+        kind = C_NONE;
+        if (mac_commands.size() > 0)
+          made = command_flit(flit, kind);
+        else if (auto_source)
+          made = source_flit(flit, kind);
+        if (made) begin
+          flit = corrupt(flit, kind);
+          beat_queue.push_back({1'b1, 1'b1, flit[1023:0]});
+          beat_queue.push_back({1'b1, 1'b0, flit[2047:1024]});
+          flits_sent++;
+        end
+      end
+      if (beat_queue.size() > 0)
+        beat = beat_queue.pop_front();
+      result = receiver.beat(beat.valid, beat.first, beat.data, cycle + 1);
+      note_result(result, cycle + 1);
+    end
+    mac_valid <= beat.valid;
+    mac_first <= beat.first;
+    mac_data <= beat.data;
+  endtask
+
+  // ==========================================================================
+  // Fabric: credit return per class, initial credits after each reset
+  // ==========================================================================
+
+  task automatic drive_fabric();
+    logic [2:0] headers;
+    logic [2:0] lines;
+    bit         hold;
+    sink_t      entry;
+    while (sink_queue.size() > 0 && longint'(sink_queue[0].when) <= cycle) begin
+      entry = sink_queue.pop_front();
+      owed_hdr[entry.cls]++;
+      owed_lines[entry.cls] += int'(entry.lines);
+    end
+    headers = 3'b000;
+    lines = 3'b000;
+    for (int c = 0; c < 3; c++) begin
+      granted_hdr_prev[c] = granted_hdr[c];
+      granted_lines_prev[c] = granted_lines[c];
+      if (cycle + 1 >= release_edge) begin
+        hold = fab_hold[c] || (fab_random_hold > 0 && $urandom_range(0, 99) < fab_random_hold);
+        if (owed_hdr[c] > 0 && (!hold || fab_budget_hdr[c] > 0)) begin
+          headers[c] = 1'b1;
+          owed_hdr[c]--;
+          granted_hdr[c]++;
+          if (hold)
+            fab_budget_hdr[c]--;
+        end
+        if (owed_lines[c] > 0 && (!hold || fab_budget_lines[c] > 0)) begin
+          lines[c] = 1'b1;
+          owed_lines[c]--;
+          granted_lines[c]++;
+          if (hold)
+            fab_budget_lines[c]--;
+        end
+      end
+      granted_hist_hdr[c][cycle % 16] = granted_hdr[c];
+      granted_hist_lines[c][cycle % 16] = granted_lines[c];
+    end
+    fab_crd_hdr <= headers;
+    fab_crd_data <= lines;
+  endtask
+
+  // ==========================================================================
+  // Output monitors
+  // ==========================================================================
+
+  task automatic monitor_outputs();
+    if (cycle <= release_edge) begin
+      if (cycle >= reset_assert_cycle + 8) begin
+        if (txl_acknak_valid || txl_dlp_valid || fab_tlp_hdr_valid || fab_tlp_data_valid || txl_cpl_valid)
+          fail("output valid while rst_n is asserted or before release");
+      end
+      return;
+    end
+    monitor_acknak();
+    monitor_dlp();
+    track_credits();
+    monitor_fabric();
+    monitor_completions();
+    monitor_flow_control();
+  endtask
+
+  task automatic monitor_acknak();
+    acknak_t entry;
+    longint  latency;
+    if (txl_acknak_valid) begin
+      if (ack_expect.size() == 0) begin
+        fail($sformatf("unexpected %s seq %0d", txl_acknak_nak ? "Nak" : "Ack", txl_acknak_seq));
+      end
+      else begin
+        entry = ack_expect.pop_front();
+        latency = (cycle - 1) - longint'(entry.capture);
+        if (txl_acknak_nak !== entry.nak || txl_acknak_seq !== entry.seq)
+          fail($sformatf("Ack/Nak got nak=%0d seq=%0d, expected nak=%0d seq=%0d",
+                         txl_acknak_nak, txl_acknak_seq, entry.nak, entry.seq));
+        if (latency > ACKNAK_LIMIT)
+          fail($sformatf("Ack/Nak %0d cycles after beat 0 capture", latency));
+        if (ack_latency < 0)
+          ack_latency = int'(latency);
+        else if (latency != ack_latency)
+          fail($sformatf("Ack/Nak latency %0d differs from %0d", latency, ack_latency));
+        if (txl_acknak_nak && auto_replay)
+          partner.replay_from(int'(txl_acknak_seq));
+      end
+    end
+    while (ack_expect.size() > 0 && (cycle - 1) - longint'(ack_expect[0].capture) > ACKNAK_LIMIT) begin
+      entry = ack_expect.pop_front();
+      fail($sformatf("missing %s seq %0d for beat 0 captured at %0d", entry.nak ? "Nak" : "Ack",
+                     entry.seq, entry.capture));
+      if (entry.nak && auto_replay)
+        partner.replay_from(int'(entry.seq));
+    end
+  endtask
+
+  task automatic monitor_dlp();
+    logic [47:0] expected;
+    if (!txl_dlp_valid)
+      return;
+    if (dlp_expect.size() == 0) begin
+      fail($sformatf("unexpected DLP bytes %h", txl_dlp_data));
+      return;
+    end
+    expected = dlp_expect.pop_front();
+    if (txl_dlp_data !== expected)
+      fail($sformatf("DLP bytes %h, expected %h", txl_dlp_data, expected));
+  endtask
+
+  // Cycles at which a class had too few credits to be sure of an issue
+  task automatic track_credits();
+    int index;
+    index = int'((cycle - CREDIT_LAG) % 16);
+    for (int c = 0; c < 3; c++) begin
+      if (granted_hist_hdr[c][index] - used_hdr[c] < 1)
+        last_short_hdr[c] = cycle;
+      if (granted_hist_lines[c][index] - used_lines[c] < 4)
+        last_short_lines[c] = cycle;
+    end
+  endtask
+
+  function automatic int posted_effective();
+    int count;
+    count = posted_done;
+    for (int i = 0; i < exp_class[CLS_P].size(); i++) begin
+      if (!exp_class[CLS_P][i].nullified)
+        break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Discarded heads are popped without output
+  function automatic void skip_discards(int c);
+    tlp_c t;
+    while (exp_class[c].size() > 0 && exp_class[c][0].nullified) begin
+      t = exp_class[c].pop_front();
+      if (c == CLS_P)
+        posted_done++;
+    end
+  endfunction
+
+  function automatic void check_eligible();
+    longint bound;
+    longint others;
+    int     b;
+    int     c;
+    b = issue_tlp.bank;
+    c = issue_tlp.cls;
+    if (eligible_check && last_valid[b][c]) begin
+      bound = last_issue[b][c] + ELIGIBLE_LIMIT;
+      bound = max_long(bound, class_last_issue[c] + 1);
+      if (issue_tlp.lines > 0)
+        bound = max_long(bound, bus_free);
+      bound = max_long(bound, issue_tlp.accept_cycle + COMMIT_MARGIN);
+      bound = max_long(bound, last_short_hdr[c] + 1);
+      if (issue_tlp.lines > 0)
+        bound = max_long(bound, last_short_lines[c] + 1);
+      if (c != CLS_P && issue_tlp.posted_before > 0) begin
+        if (p_issue_time.exists(issue_tlp.posted_before - 1))
+          bound = max_long(bound, p_issue_time[issue_tlp.posted_before - 1] + 8);
+        else
+          bound = NEVER;
+      end
+      others = (total_starts - last_total_starts[b][c]) - (class_starts[c] - last_class_starts[b][c]);
+      bound += others;
+      if (cycle > bound)
+        fail($sformatf("bank %0d class %0d next header issued %0d cycles after the previous, bound %0d",
+                       b, c, cycle - last_issue[b][c], bound - last_issue[b][c]));
+      eligible_checked++;
+    end
+    last_valid[b][c] = 1'b1;
+    last_issue[b][c] = cycle;
+    total_starts++;
+    class_starts[c]++;
+    last_total_starts[b][c] = total_starts;
+    last_class_starts[b][c] = class_starts[c];
+    class_last_issue[c] = cycle;
+  endfunction
+
+  task automatic check_header(int c);
+    sink_t entry;
+    if (fab_tlp_hdr !== issue_tlp.hdr)
+      fail($sformatf("class %0d header %h, expected %h", c, fab_tlp_hdr, issue_tlp.hdr));
+
+    // Fabric credits
+    if (used_hdr[c] + 1 > granted_hdr_prev[c])
+      fail($sformatf("class %0d issued with no header credit", c));
+    if (used_lines[c] + issue_tlp.lines > granted_lines_prev[c])
+      fail($sformatf("class %0d issued %0d lines with %0d line credits", c, issue_tlp.lines,
+                     granted_lines_prev[c] - used_lines[c]));
+    used_hdr[c]++;
+    used_lines[c] += issue_tlp.lines;
+    entry.when = 64'(cycle + sink_delay);
+    entry.cls = 2'(c);
+    entry.lines = 4'(issue_tlp.lines);
+    sink_queue.push_back(entry);
+
+    // Ordering against older posted requests
+    if (c == CLS_P) begin
+      p_issue_time[issue_tlp.posted_before] = cycle;
+      posted_done++;
+    end
+    else if (posted_effective() < issue_tlp.posted_before) begin
+      fail($sformatf("class %0d TLP passed an older posted request (%0d of %0d posted issued)", c,
+                     posted_effective(), issue_tlp.posted_before));
+    end
+
+    check_eligible();
+
+    // Data bus
+    if (issue_tlp.lines > 0) begin
+      if (data_tlp != null)
+        fail("data TLP started while another TLP's lines flow");
+      data_tlp = issue_tlp;
+      data_line = 0;
+      bus_free = cycle + issue_tlp.lines;
+    end
+    occ_hdr[issue_tlp.bank][c]--;
+    occ_lines[issue_tlp.bank][c] -= issue_tlp.lines;
+    issued[c]++;
+    issue_tlp.issue_cycle = cycle;
+    if (measure_out) begin
+      out_starts++;
+      if (out_first_start < 0)
+        out_first_start = cycle;
+      out_last_start = cycle;
+    end
+  endtask
+
+  task automatic monitor_fabric();
+    int      c;
+    tlp_c    t;
+    line_t   mask;
+    int      bytes;
+    if (fab_tlp_hdr_valid) begin
+      c = int'(fab_tlp_class);
+      if (c > 2) begin
+        fail("fabric class 3");
+      end
+      else begin
+        skip_discards(c);
+        if (exp_class[c].size() == 0) begin
+          fail($sformatf("unexpected class %0d TLP, header %h", c, fab_tlp_hdr));
+        end
+        else begin
+          issue_tlp = exp_class[c].pop_front();
+          check_header(c);
+        end
+      end
+    end
+
+    if (fab_tlp_data_valid) begin
+      if (data_tlp == null) begin
+        fail("data line with no TLP");
+      end
+      else begin
+        mask = data_tlp.line_mask(data_line);
+        if ((fab_tlp_data & mask) !== data_tlp.line(data_line))
+          fail($sformatf("TLP type %h line %0d data mismatch", data_tlp.tlp_type, data_line));
+        if (fab_tlp_data_last !== (data_line == data_tlp.lines - 1))
+          fail($sformatf("data_last %0d on line %0d of %0d", fab_tlp_data_last, data_line, data_tlp.lines));
+        if (measure_out) begin
+          bytes = 4 * data_tlp.data_dws - 128 * data_line;
+          out_bytes += (bytes > 128) ? 128 : bytes;
+          if (out_first < 0)
+            out_first = cycle;
+          out_last = cycle;
+        end
+        data_line++;
+        if (data_line == data_tlp.lines)
+          data_tlp = null;
+      end
+    end
+    else if (data_tlp != null) begin
+      fail($sformatf("line %0d of a %0d-line TLP missing", data_line, data_tlp.lines));
+      data_tlp = null;
+    end
+  endtask
+
+  task automatic monitor_completions();
+    tlp_c t;
+    if (!txl_cpl_valid)
+      return;
+    if (cpl_expect.size() == 0) begin
+      fail($sformatf("unexpected txl_cpl tag %h", txl_cpl_tag));
+      return;
+    end
+    t = cpl_expect.pop_front();
+    if (txl_cpl_tag !== 14'(t.tag) || txl_cpl_last !== t.cpl_last || txl_cpl_dcred !== 6'(t.dcred))
+      fail($sformatf("txl_cpl tag %h last %0d dcred %0d, expected %h %0d %0d", txl_cpl_tag, txl_cpl_last,
+                     txl_cpl_dcred, t.tag, t.cpl_last, t.dcred));
+  endtask
+
+  // Outstanding credits never exceed what the fullest bank can hold
+  task automatic monitor_flow_control();
+    int now[6];
+    int index;
+    int lagged;
+    int headers;
+    int data;
+    int max_hdr;
+    int max_lines;
+    int occupied_hdr;
+    int occupied_lines;
+    now = '{int'(txl_fc_ph), int'(txl_fc_nph), int'(txl_fc_cplh),
+            int'(txl_fc_pd), int'(txl_fc_npd), int'(txl_fc_cpld)};
+    index = int'(cycle % 16);
+    lagged = int'((cycle - FC_LAG) % 16);
+    for (int c = 0; c < 3; c++) begin
+      if (((now[c] - fc_hdr_last[c]) & 12'hFFF) >= 2048)
+        fail($sformatf("class %0d header credit limit went back from %0d to %0d", c, fc_hdr_last[c], now[c]));
+      if (((now[3+c] - fc_data_last[c]) & 16'hFFFF) >= 32768)
+        fail($sformatf("class %0d data credit limit went back from %0d to %0d", c, fc_data_last[c], now[3+c]));
+      fc_hdr_last[c] = now[c];
+      fc_data_last[c] = now[3+c];
+      fc_hdr_view[c] = now[c];
+      fc_data_view[c] = now[3+c];
+      fc_hist_hdr[c][index] = now[c];
+      fc_hist_data[c][index] = now[3+c];
+      fc_hist_cons_hdr[c][index] = consumed_hdr[c];
+      fc_hist_cons_data[c][index] = consumed_data[c];
+      for (int b = 0; b < 4; b++) begin
+        added_hist_hdr[b][c][index] = added_hdr[b][c];
+        added_hist_lines[b][c][index] = added_lines[b][c];
+      end
+      if (cycle < release_edge + 20)
+        continue;
+      headers = (fc_hist_hdr[c][lagged] - fc_hist_cons_hdr[c][lagged]) & 12'hFFF;
+      data = (fc_hist_data[c][lagged] - fc_hist_cons_data[c][lagged]) & 16'hFFFF;
+      if (headers >= 2048 || data >= 32768) begin
+        fail($sformatf("class %0d sender overspent its credits", c));
+        continue;
+      end
+      // Only TLPs split by the lagged sample count, less every TLP issued since
+      max_hdr = 0;
+      max_lines = 0;
+      for (int b = 0; b < 4; b++) begin
+        occupied_hdr = occ_hdr[b][c] - (added_hdr[b][c] - added_hist_hdr[b][c][lagged]);
+        occupied_lines = occ_lines[b][c] - (added_lines[b][c] - added_hist_lines[b][c][lagged]);
+        if (occupied_hdr > max_hdr)
+          max_hdr = occupied_hdr;
+        if (occupied_lines > max_lines)
+          max_lines = occupied_lines;
+      end
+      if (headers + max_hdr > hdr_slots(c))
+        fail($sformatf("class %0d: %0d header credits outstanding with %0d slots taken in one bank", c,
+                       headers, max_hdr));
+      if (credit_lines(headers, data) + max_lines > line_slots(c))
+        fail($sformatf("class %0d: H %0d D %0d outstanding need %0d lines with %0d taken in one bank", c,
+                       headers, data, credit_lines(headers, data), max_lines));
+    end
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  task automatic ahb_address(bit write, logic [11:0] address, logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    ahb_hsize = size;
+  endtask
+
+  // Bench drives change 0.1 ns after an hclk edge, because an initial block has no
+  // nonblocking assignment in the simulator and would race the design's flops
+  // Call after ahb_address; returns at the edge that ends the data phase
+  task automatic ahb_finish(bit write, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    int waits;
+    bit previous_error;
+    bit previous_ready;
+    waits = 0;
+    @(posedge hclk);
+    while (!ahb_hready) begin
+      @(posedge hclk);
+      waits++;
+      if (waits > 64) begin
+        fail("AHB address phase never taken");
+        break;
+      end
+    end
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    if (write)
+      ahb_hwdata = wdata;
+    previous_error = 1'b0;
+    previous_ready = 1'b1;
+    waits = 0;
+    @(posedge hclk);
+    while (!ahb_hreadyout) begin
+      previous_error = ahb_hresp;
+      previous_ready = 1'b0;
+      @(posedge hclk);
+      waits++;
+      if (waits > 64) begin
+        fail("AHB data phase never ends");
+        break;
+      end
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (error && !(previous_error && !previous_ready))
+      fail("AHB ERROR response without its first cycle");
+  endtask
+
+  // One process runs every transfer, so the transfer code stands once in the build
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [3:0]  reset_cycles;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  int           ahb_issued = 0;
+  int           ahb_completed = 0;
+  logic [31:0]  ahb_result_data[int];
+  bit           ahb_result_error[int];
+
+  initial begin : ahb_engine
+    ahb_request_t request;
+    logic [31:0]  rdata;
+    bit           error;
+    forever begin
+      @(posedge hclk);
+      if (ahb_requests.size() > 0) begin
+        request = ahb_requests.pop_front();
+        #0.1;
+        // A transfer in the first cycle after an hresetn of the given length
+        if (request.reset_cycles != 4'd0) begin
+          hresetn = 1'b0;
+          repeat (int'(request.reset_cycles)) @(posedge hclk);
+          #0.1;
+          hresetn = 1'b1;
+        end
+        ahb_address(request.write, request.address, request.size);
+        ahb_finish(request.write, request.wdata, rdata, error);
+        ahb_completed++;
+        ahb_result_data[ahb_completed] = rdata;
+        ahb_result_error[ahb_completed] = error;
+      end
+    end
+  end
+
+  task automatic ahb_request(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
+                             int reset_cycles, output logic [31:0] rdata, output bit error);
+    int id;
+    ahb_requests.push_back({write, address, wdata, size, 4'(reset_cycles)});
+    ahb_issued++;
+    id = ahb_issued;
+    wait (ahb_completed >= id);
+    rdata = ahb_result_data[id];
+    error = ahb_result_error[id];
+  endtask
+
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
+                              output logic [31:0] rdata, output bit error);
+    ahb_request(write, address, wdata, size, 0, rdata, error);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    ahb_transfer(1'b1, address, data, 3'b010, unused, error);
+    if (error)
+      fail($sformatf("AHB write to %h got ERROR", address));
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(1'b0, address, 32'h0, 3'b010, data, error);
+    if (error)
+      fail($sformatf("AHB read of %h got ERROR", address));
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h at %h, expected %h under mask %h", what, data, address, expected, mask));
+  endtask
+
+  task automatic hclk_wait(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Snapshot request and counter read; pending bit polled until clear
+  task automatic snapshot(output logic [31:0] values[8], output bit pending_seen);
+    logic [31:0] data;
+    int          polls;
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    pending_seen = 1'b0;
+    polls = 0;
+    ahb_read(REG_SNAPSHOT, data);
+    while (data[1]) begin
+      pending_seen = 1'b1;
+      polls++;
+      if (polls > 40) begin
+        fail("snapshot request never completes");
+        break;
+      end
+      ahb_read(REG_SNAPSHOT, data);
+    end
+    for (int i = 0; i < 8; i++)
+      ahb_read(REG_CNT_BASE + 12'(4 * i), values[i]);
+  endtask
+
+  function automatic int expected_counter(int index);
+    case (index)
+      CNT_CORRECTED: return receiver.count_corrected;
+      CNT_CRC_FAIL:  return receiver.count_failed;
+      CNT_NAK:       return receiver.count_nak;
+      CNT_ACCEPTED:  return receiver.count_accepted;
+      CNT_TLP_P:     return issued[CLS_P];
+      CNT_TLP_NP:    return issued[CLS_NP];
+      CNT_TLP_CPL:   return issued[CLS_CPL];
+      default:       return 0;
+    endcase
+  endfunction
+
+  // Traffic must be quiet; RO_HELD is checked only when no RO completion was sent
+  task automatic check_counters(string when, bit clearing);
+    logic [31:0] values[8];
+    bit          pending_seen;
+    int          expected;
+    string       names[8];
+    names = '{"CORRECTED", "CRC_FAIL", "NAK", "ACCEPTED", "RO_HELD", "TLP_P", "TLP_NP", "TLP_CPL"};
+    snapshot(values, pending_seen);
+    for (int i = 0; i < 8; i++) begin
+      expected = expected_counter(i) - counter_base[i];
+      if (i == CNT_RO_HELD && ro_sent)
+        continue;
+      if (int'(values[i]) != expected)
+        fail($sformatf("%s: CNT_%s %0d, expected %0d", when, names[i], values[i], expected));
+    end
+    if (clearing) begin
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = expected_counter(i);
+    end
+  endtask
+
+  task automatic check_status(string when);
+    logic [31:0] data;
+    logic [15:0] may;
+    ahb_read(REG_STATUS, data);
+    may = status_may | status_must | 16'h0080;
+    if ((data[15:0] & status_must) !== status_must)
+      fail($sformatf("%s: STATUS %h lacks bits %h", when, data, status_must & ~data[15:0]));
+    if ((data & ~{16'h0, may}) !== 32'h0)
+      fail($sformatf("%s: STATUS %h has unexpected bits %h", when, data, data & ~{16'h0, may}));
+  endtask
+
+  task automatic clear_status(logic [15:0] bits);
+    ahb_write(REG_STATUS, {16'h0, bits});
+    status_must &= ~bits;
+    status_may &= ~bits;
+    hclk_wait(10);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Asserted a fraction of a cycle after an edge, released between edges
+  task automatic clk_reset_assert();
+    @(posedge clk);
+    #($urandom_range(20, 450) / 1000.0);
+    rst_n = 1'b0;
+    clear_clk_side();
+  endtask
+
+  task automatic clk_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    release_edge = cycle + 4;
+  endtask
+
+  task automatic clk_reset(int low_cycles);
+    clk_reset_assert();
+    repeat (low_cycles) @(posedge clk);
+    clk_reset_release();
+  endtask
+
+  task automatic wait_released();
+    while (cycle < release_edge + 1)
+      @(posedge clk);
+  endtask
+
+  task automatic hclk_reset(int low_cycles, bit asynchronous);
+    @(posedge hclk);
+    if (asynchronous) begin
+      #0.6;
+      low_cycles++;
+    end
+    else begin
+      #0.1;
+    end
+    hresetn = 1'b0;
+    repeat (low_cycles) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+  endtask
+
+  // From power-up: both resets asserted at time zero, released at their minimum length
+  task automatic start_run();
+    clear_clk_side();
+    fork
+      begin
+        repeat (4) @(posedge hclk);
+        #0.1;
+        hresetn = 1'b1;
+      end
+    join_none
+    repeat (16) @(posedge clk);
+    clk_reset_release();
+    wait_released();
+  endtask
+
+  // ==========================================================================
+  // TLP builders
+  // ==========================================================================
+
+  function automatic dw_t request_dw1(bit poisoned);
+    tag_counter++;
+    return {16'h0100 + 16'($urandom_range(0, 3)), poisoned, 1'b0, 14'(tag_counter)};
+  endfunction
+
+  function automatic logic [2:0] random_attr(bit relaxed);
+    return {1'($urandom_range(0, 1)), relaxed, 1'($urandom_range(0, 1))};
+  endfunction
+
+  function automatic tlp_c mwr(int bytes, bit wide, bit poisoned = 1'b0, logic [4:0] ohc = 5'b0);
+    dw_t address;
+    address = {$urandom()} & 32'hFFFF_F000;
+    return build_tlp(wide ? T_MWR64 : T_MWR32, bytes / 4, request_dw1(poisoned), wide ? 32'h0000_0001 : address,
+                     address, ohc, random_attr(1'($urandom_range(0, 1))), 3'd0);
+  endfunction
+
+  function automatic tlp_c mrd(bit wide, logic [4:0] ohc = 5'b0);
+    dw_t address;
+    address = {$urandom()} & 32'hFFFF_FFC0;
+    return build_tlp(wide ? T_MRD64 : T_MRD32, $urandom_range(1, 128), request_dw1(1'b0),
+                     wide ? 32'h0000_0002 : address, address, ohc, random_attr(1'b0), 3'd0);
+  endfunction
+
+  function automatic tlp_c cpld(int length, int byte_count, logic [2:0] status = 3'd0, bit relaxed = 1'b0,
+                                bit poisoned = 1'b0, logic [4:0] ohc = 5'b0);
+    dw_t dw2;
+    dw2 = {16'h0200, status, 1'b0, 12'(byte_count)};
+    if (relaxed)
+      ro_sent = 1'b1;
+    return build_tlp((length > 0) ? T_CPLD : T_CPL, length, request_dw1(poisoned), dw2, 32'h0, ohc,
+                     random_attr(relaxed), 3'd0);
+  endfunction
+
+  function automatic tlp_c any_tlp(int kind);
+    case (kind)
+      0: return mwr(4 * $urandom_range(1, 128), 1'($urandom_range(0, 1)));
+      1: return mrd(1'($urandom_range(0, 1)));
+      2: return cpld($urandom_range(1, 32), 4 * $urandom_range(1, 40));
+      3: return mwr(4, 1'b0);
+      default: return cpld(0, 0, 3'd1);
+    endcase
+  endfunction
+
+  function automatic void send(tlp_c request);
+    pending[request.cls].push_back(request);
+  endfunction
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  // Directed MAC traffic is queued as commands and built by the MAC driver
+  task automatic push_numbered(int seq);
+    mac_commands.push_back({OP_NUMBERED, 3'd0, 1'b0, 2'b00, 10'(seq)});
+  endtask
+
+  task automatic push_idle(int count);
+    for (int i = 0; i < count; i++)
+      mac_commands.push_back({OP_IDLE, 3'd0, 1'b0, 2'b00, 10'd0});
+  endtask
+
+  task automatic push_lone_beat(bit first);
+    mac_commands.push_back({first ? OP_BEAT0 : OP_BEAT1, 3'd0, 1'b0, 2'b00, 10'd0});
+  endtask
+
+  task automatic send_payload(int kind = C_NONE, bit implicit_number = 1'b0);
+    mac_commands.push_back({OP_PAYLOAD, 3'(kind), implicit_number, 2'b00, 10'd0});
+  endtask
+
+  task automatic send_filler(logic [1:0] flit_type, int kind = C_NONE);
+    mac_commands.push_back({OP_FILLER, 3'(kind), 1'b0, flit_type, 10'd0});
+  endtask
+
+  task automatic wait_beats();
+    wait (mac_commands.size() == 0 && beat_queue.size() == 0);
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // Nak back, then replay until the transmitter has caught up
+  task automatic replay_after_nak();
+    wait_beats();
+    repeat (ACKNAK_LIMIT + 4) @(posedge clk);
+    while (partner.replaying) begin
+      send_payload();
+      wait_beats();
+    end
+  endtask
+
+  function automatic int expected_left();
+    int count;
+    count = 0;
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < exp_class[c].size(); i++)
+        if (!exp_class[c][i].nullified)
+          count++;
+    return count;
+  endfunction
+
+  function automatic bit all_done();
+    return pending_count() == 0 && !partner.busy() && beat_queue.size() == 0 && mac_commands.size() == 0
+           && ack_expect.size() == 0
+           && dlp_expect.size() == 0 && expected_left() == 0 && cpl_expect.size() == 0 && data_tlp == null;
+  endfunction
+
+  // Everything sent, answered, issued and reported
+  // The clk process watches the drain, so its checks stand once in the build
+  string drain_name = "";
+  int    drain_limit = 0;
+  int    drain_waited = 0;
+  bit    drain_active = 1'b0;
+
+  task automatic watch_drain();
+    if (!drain_active)
+      return;
+    if (all_done()) begin
+      for (int c = 0; c < 3; c++)
+        skip_discards(c);
+      drain_active = 1'b0;
+      return;
+    end
+    drain_waited++;
+    if (drain_waited > drain_limit) begin
+      fail($sformatf("%s: not drained after %0d cycles: pending %0d, commands %0d, beats %0d, acks %0d, dlp %0d, TLPs P %0d NP %0d Cpl %0d, txl_cpl %0d",
+                     drain_name, drain_limit, pending_count(), mac_commands.size(), beat_queue.size(), ack_expect.size(),
+                     dlp_expect.size(), exp_class[0].size(), exp_class[1].size(), exp_class[2].size(), cpl_expect.size()));
+      drain_active = 1'b0;
+    end
+  endtask
+
+  task automatic drain(string what, int limit);
+    drain_name = what;
+    drain_limit = limit;
+    drain_waited = 0;
+    drain_active = 1'b1;
+    wait (!drain_active);
+    @(posedge clk);
+  endtask
+
+  // Wait while the transmitter still finds credits
+  task automatic wait_fill(int limit);
+    int idle;
+    int waited;
+    idle = 0;
+    waited = 0;
+    while (idle < 48 && waited < limit && pending_count() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (partner.busy() || beat_queue.size() > 0 || mac_commands.size() > 0)
+        idle = 0;
+      else
+        idle++;
+    end
+  endtask
+
+  // Idle credits: none more can be granted and none is missing
+  task automatic check_credits_idle(string when);
+    int headers;
+    int data;
+    repeat (64) @(posedge clk);
+    for (int c = 0; c < 3; c++) begin
+      headers = (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF;
+      data = (fc_data_view[c] - consumed_data[c]) & 16'hFFFF;
+      if (header_grant_ok(headers, data, hdr_slots(c), line_slots(c)) || data_grant_ok(headers, data, line_slots(c)))
+        fail($sformatf("%s: class %0d idle with H %0d D %0d, more credit could be granted", when, c, headers, data));
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void set_holds(bit p, bit np, bit cpl);
+    fab_hold[CLS_P] = p;
+    fab_hold[CLS_NP] = np;
+    fab_hold[CLS_CPL] = cpl;
+  endfunction
+
+  // ==========================================================================
+  // Test: sustained workload and figures
+  // ==========================================================================
+
+  // Backlog with the fabric held, then a drain from release; the figure is payload
+  // bytes on fab_tlp_data from its first to its last line of the backlog
+  task automatic drain_figure(string name, int kind, int count, output real rate);
+    tlp_c t;
+    set_holds(1'b1, 1'b1, 1'b1);
+    wait_cycles(8);
+    for (int i = 0; i < count; i++) begin
+      case (kind)
+        0: t = ($urandom_range(0, 1) == 0) ? mwr(256 * $urandom_range(1, 2), 1'b1)
+                                            : cpld(64 * $urandom_range(1, 2), 512);
+        1: t = mwr(128, 1'($urandom_range(0, 1)));
+        2: t = mwr(64, 1'b0);
+        3: t = ($urandom_range(0, 1) == 0) ? mwr(128, 1'b1) : cpld(32, 128);
+        4: t = mrd(1'b0);
+        default: t = cpld(32, 128);
+      endcase
+      send(t);
+    end
+    auto_source = 1'b1;
+    wait_fill(4000);
+    for (int c = 0; c < 3; c++)
+      pending[c].delete();
+    while (partner.busy() || beat_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(COMMIT_MARGIN);
+    out_first = -1;
+    out_last = -1;
+    out_bytes = 0;
+    out_starts = 0;
+    out_first_start = -1;
+    out_last_start = -1;
+    measure_out = 1'b1;
+    set_holds(1'b0, 1'b0, 1'b0);
+    drain(name, 3000);
+    measure_out = 1'b0;
+    if (kind == 4)
+      rate = (out_last_start >= out_first_start && out_first_start >= 0)
+             ? real'(out_starts) / real'(out_last_start - out_first_start + 1) : 0.0;
+    else
+      rate = (out_last >= out_first && out_first >= 0) ? real'(out_bytes) / real'(out_last - out_first + 1) : 0.0;
+    $display("drain %s: %0d bytes, %0d TLPs, lines from cycle %0d to %0d", name, out_bytes, out_starts,
+             out_first, out_last);
+  endtask
+
+  task automatic test_workload();
+    real in_rate;
+    real in_tlp_rate;
+    real mix_rate;
+    real p128_rate;
+    real rate;
+    watchdog_cycles = 30000;
+    start_run();
+
+    // Input: back-to-back flits of 256- and 512-byte posted writes and completions,
+    // fabric returning credits. The figure is accepted flit bytes per cycle from the
+    // capture of the first beat 0 to the capture of the last beat 1.
+    for (int i = 0; i < 400; i++)
+      send(($urandom_range(0, 1) == 0) ? mwr(256 * $urandom_range(1, 2), 1'b1) : cpld(64 * $urandom_range(1, 2), 512));
+    fill_mode = 1'b1;
+    measure_in = 1'b1;
+    auto_source = 1'b1;
+    wait_cycles(480);
+    measure_in = 1'b0;
+    fill_mode = 1'b0;
+    for (int c = 0; c < 3; c++)
+      pending[c].delete();
+    drain("input phase", 3000);
+    in_rate = (in_last > in_first) ? 256.0 * real'(in_accepted) / real'(in_last - in_first + 1) : 0.0;
+    in_tlp_rate = (in_last > in_first) ? real'(in_tlp_bytes) / real'(in_last - in_first + 1) : 0.0;
+
+    // Output over the two stated mixes, then other mixes for the record
+    drain_figure("mix", 0, 300, mix_rate);
+    drain_figure("p128", 1, 400, p128_rate);
+    $display("FIGURE in_bytes_per_cycle %0.2f", in_rate);
+    $display("FIGURE in_tlp_bytes_per_cycle %0.2f", in_tlp_rate);
+    $display("FIGURE out_bytes_per_cycle %0.2f", (mix_rate < p128_rate) ? mix_rate : p128_rate);
+    $display("FIGURE out_bytes_per_cycle_mix256_512 %0.2f", mix_rate);
+    $display("FIGURE out_bytes_per_cycle_p128 %0.2f", p128_rate);
+    drain_figure("p64", 2, 300, rate);
+    $display("FIGURE out_bytes_per_cycle_p64 %0.2f", rate);
+    drain_figure("p128_cpl128", 3, 300, rate);
+    $display("FIGURE out_bytes_per_cycle_p128_cpl128 %0.2f", rate);
+    drain_figure("mrd", 4, 200, rate);
+    $display("FIGURE out_tlps_per_cycle_mrd %0.2f", rate);
+    if (in_rate < 128.0)
+      fail($sformatf("input rate %0.2f below 128", in_rate));
+    if (mix_rate < 128.0 || p128_rate < 128.0)
+      fail($sformatf("output rate %0.2f (mix) %0.2f (128-byte posted) below 128", mix_rate, p128_rate));
+    check_credits_idle("workload");
+    check_counters("workload", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: FEC, CRC, framing and sequence rules
+  // ==========================================================================
+
+  task automatic test_errors();
+    watchdog_cycles = 8000;
+    start_run();
+    for (int i = 0; i < 60; i++)
+      send(any_tlp(i % 5));
+
+    // Clean and correctable flits
+    repeat (3) send_payload();
+    send_payload(C_ONE);
+    send_payload(C_ALL3);
+    send_payload(C_ONE, 1'b1);
+    wait_beats();
+
+    // One corrupted flit followed by good flits, then replay
+    send_payload(C_UNC_EQUAL);
+    repeat (3) send_payload();
+    replay_after_nak();
+    send_payload(C_CRC);
+    send_payload();
+    push_idle(3);
+    send_payload();
+    replay_after_nak();
+    send_payload(C_MISCORRECT);
+    send_payload(C_NONE, 1'b1);
+    replay_after_nak();
+    send_payload(C_UNC_NOPOS);
+    send_payload();
+    replay_after_nak();
+
+    // A bad flit that was not payload: PFP = 0 on the next flit, so no Nak
+    send_filler(FT_IDLE);
+    send_filler(FT_IDLE, C_CRC);
+    send_filler(FT_NOP);
+    send_payload();
+    send_payload(C_NONE, 1'b1);
+    wait_beats();
+
+    // Two bad flits: Nak even with PFP = 0
+    send_filler(FT_IDLE, C_UNC_EQUAL);
+    send_filler(FT_NOP, C_CRC);
+    send_filler(FT_NOP);
+    replay_after_nak();
+    send_payload();
+
+    // Framing: lone beat 1, beat 0 then a gap, beat 0 then beat 0
+    wait_beats();
+    push_lone_beat(1'b0);
+    push_idle(1);
+    send_payload();
+    replay_after_nak();
+    push_lone_beat(1'b1);
+    push_idle(2);
+    send_filler(FT_NOP);
+    send_filler(FT_NOP);
+    replay_after_nak();
+    push_lone_beat(1'b1);
+    send_payload();
+    replay_after_nak();
+    send_payload();
+
+    // Duplicate, far ahead, explicit zero
+    wait_beats();
+    push_numbered(seq_add(receiver.expected, 1021));
+    push_numbered(seq_add(receiver.expected, 1022));
+    send_payload();
+    wait_beats();
+    push_numbered(seq_add(receiver.expected, 600));
+    push_numbered(seq_add(receiver.expected, 300));
+    replay_after_nak();
+    send_payload();
+    wait_beats();
+    push_numbered(0);
+    replay_after_nak();
+
+    // NAK_SCHEDULED drops an implicit flit of the right number and NOP flits
+    wait_beats();
+    send_payload(C_CRC);
+    send_payload(C_NONE, 1'b0);
+    wait_beats();
+    wait_cycles(ACKNAK_LIMIT + 4);
+    mac_commands.push_back({OP_IMPLICIT, 3'd0, 1'b1, 2'b00, 10'(receiver.expected)});
+    send_filler(FT_NOP);
+    replay_after_nak();
+
+    // Rest of the TLPs with implicit and explicit numbers
+    implicit_percent = 40;
+    auto_source = 1'b1;
+    drain("errors", 3000);
+    check_counters("errors", 1'b0);
+    check_status("errors");
+    clear_status(16'h00FF);
+    check_status("errors after W1C");
+    check_credits_idle("errors");
+  endtask
+
+  // ==========================================================================
+  // Test: wrap past 1023, Ack flits, one corrected byte in every flit
+  // ==========================================================================
+
+  task automatic test_seqwrap();
+    logic [31:0] data;
+    watchdog_cycles = 8000;
+    start_run();
+    for (int i = 0; i < 300; i++)
+      send(any_tlp($urandom_range(0, 4)));
+    fill_mode = 1'b1;
+    corrupt_every = C_ONE;
+    implicit_percent = 30;
+    auto_source = 1'b1;
+    while (flits_sent < 1040)
+      @(posedge clk);
+    fill_mode = 1'b0;
+    for (int c = 0; c < 3; c++)
+      pending[c].delete();
+    drain("seqwrap", 2000);
+    corrupt_every = C_NONE;
+    if (receiver.count_corrected != flits_sent || receiver.count_accepted != flits_sent)
+      fail($sformatf("model: %0d flits sent, %0d corrected, %0d accepted", flits_sent, receiver.count_corrected,
+                     receiver.count_accepted));
+    if (receiver.count_accepted < 1024)
+      fail("sequence number did not wrap");
+    check_counters("seqwrap", 1'b0);
+    ahb_expect(REG_SEQ, 32'(receiver.expected), 32'h3FF, "SEQ");
+    check_credits_idle("seqwrap");
+  endtask
+
+  // ==========================================================================
+  // Test: TLP formats, nullified, poisoned, OHC, malformed, NOP and IDLE flits
+  // ==========================================================================
+
+  task automatic test_tlpformat();
+    tlp_c t;
+    watchdog_cycles = 8000;
+    eligible_check = 1'b0;
+    start_run();
+    ahb_write(REG_IRQ_EN, 32'h0000_0030);
+
+    for (int round = 0; round < 3; round++) begin
+      // Nullified spanning TLPs of every class
+      t = mwr(512, 1'b1);
+      t.want_null = 1'b1;
+      send(t);
+      t = cpld(64, 256);
+      t.want_null = 1'b1;
+      send(t);
+      t = mrd(1'b1);
+      t.want_null = 1'b1;
+      send(t);
+
+      // Poisoned
+      send(mwr(64, 1'b0, 1'b1));
+      send(cpld(8, 32, 3'd0, 1'b0, 1'b1));
+
+      // OHC beyond the stored six DWs
+      send(mwr(128, 1'b1, 1'b0, 5'b11111));
+      send(mrd(1'b0, 5'b00001));
+      send(cpld(16, 64, 3'd0, 1'b0, 1'b0, 5'b01010));
+      send(mwr(32, 1'b0, 1'b0, 5'b10100));
+      send(mrd(1'b1, 5'b01110));
+
+      // Other formats
+      send(build_tlp(T_MSG + 8'(round), 0, request_dw1(1'b0), $urandom(), $urandom(), 5'b0, 3'b0, 3'd0));
+      send(build_tlp(T_MSGD + 8'(round), 4, request_dw1(1'b0), $urandom(), $urandom(), 5'b0, 3'b0, 3'd0));
+      send(build_tlp(T_FADD, 1, request_dw1(1'b0), $urandom(), 32'h0, 5'b0, 3'b0, 3'd0));
+      send(build_tlp(8'h6D, 2, request_dw1(1'b0), 32'h1, $urandom(), 5'b0, 3'b0, 3'd0));
+      send(build_tlp(T_CAS, 4, request_dw1(1'b0), $urandom(), 32'h0, 5'b0, 3'b0, 3'd0));
+      send(cpld(0, 0, 3'd1));
+      send(cpld(128, 512));
+      t = mwr(512, 1'b1);
+      t.force_span = 1'b1;
+      send(t);
+
+      // Malformed: unknown types, too long, trailer
+      send(build_tlp(8'h1F, 0, request_dw1(1'b0), $urandom(), $urandom(), 5'b00011, 3'b0, 3'd0));
+      send(build_tlp(8'h5B, 8, request_dw1(1'b0), $urandom(), $urandom(), 5'b0, 3'b0, 3'd0));
+      send(build_tlp(T_MWR32, 129, request_dw1(1'b0), $urandom(), 32'h0, 5'b0, 3'b0, 3'd0));
+      send(build_tlp(T_MWR64, 16, request_dw1(1'b0), 32'h0, $urandom(), 5'b0, 3'b0, 3'd1));
+      send(build_tlp(T_CPLD, 4, request_dw1(1'b0), 32'h0200_0010, 32'h0, 5'b0, 3'b0, 3'd2));
+      for (int i = 0; i < 10; i++)
+        send(any_tlp($urandom_range(0, 4)));
+    end
+
+    filler_percent = 25;
+    implicit_percent = 25;
+    auto_source = 1'b1;
+    drain("tlpformat", 4000);
+    filler_percent = 0;
+    if (fillers_inside_span == 0)
+      fail("no IDLE or NOP flit fell inside a spanning TLP");
+    if (receiver.splitter.nullified_count != 9 || receiver.splitter.malformed_count != 15)
+      fail($sformatf("model: %0d nullified, %0d malformed TLPs", receiver.splitter.nullified_count,
+                     receiver.splitter.malformed_count));
+    hclk_wait(16);
+    check_status("tlpformat");
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with MALFORMED and NULLIFIED enabled and set");
+    clear_status(16'h0030);
+    hclk_wait(4);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq still high after W1C");
+    check_counters("tlpformat", 1'b0);
+    check_credits_idle("tlpformat");
+  endtask
+
+  // ==========================================================================
+  // Test: dense beats of short requests up to the granted credits
+  // ==========================================================================
+
+  task automatic test_dense();
+    int headers;
+    int waited;
+    int np_sent;
+    watchdog_cycles = 8000;
+    set_holds(1'b0, 1'b1, 1'b0);
+    start_run();
+
+    // Reads only: the full NPH allocation is granted
+    waited = 0;
+    headers = 0;
+    while (waited < 300) begin
+      @(posedge clk);
+      waited++;
+      headers = (fc_hdr_view[CLS_NP] - consumed_hdr[CLS_NP]) & 12'hFFF;
+      if (headers == hdr_slots(CLS_NP))
+        break;
+    end
+    if (headers != hdr_slots(CLS_NP))
+      fail($sformatf("NPH outstanding %0d after reset, expected %0d", headers, hdr_slots(CLS_NP)));
+
+    // Reads until every bank holds its 32 NP headers
+    for (int i = 0; i < 200; i++)
+      send(mrd(1'($urandom_range(0, 1))));
+    auto_source = 1'b1;
+    wait_fill(3000);
+    np_sent = consumed_hdr[CLS_NP];
+    if (np_sent != 4 * hdr_slots(CLS_NP))
+      fail($sformatf("%0d reads taken with NP held, expected %0d", np_sent, 4 * hdr_slots(CLS_NP)));
+    pending[CLS_NP].delete();
+    fab_hold[CLS_NP] = 1'b0;
+    drain("reads", 2000);
+    repeat (64) @(posedge clk);
+    headers = (fc_hdr_view[CLS_NP] - consumed_hdr[CLS_NP]) & 12'hFFF;
+    if (headers != hdr_slots(CLS_NP))
+      fail($sformatf("NPH outstanding %0d after the reads drained, expected %0d", headers, hdr_slots(CLS_NP)));
+
+    // Mixed short TLPs of every class, up to ten starts in a beat
+    for (int i = 0; i < 300; i++) begin
+      case ($urandom_range(0, 3))
+        0: send(mrd(1'b0));
+        1: send(mrd(1'b1));
+        2: send(mwr(4, 1'b0));
+        default: send(cpld(0, 0, 3'd1));
+      endcase
+    end
+    drain("dense mix", 3000);
+    check_credits_idle("dense");
+    check_counters("dense", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: ordering under starved fabric credits, more than 1,024 posted passing
+  // ==========================================================================
+
+  task automatic test_ordering();
+    tlp_c        reads[$];
+    tlp_c        t;
+    tlp_c        held[$];
+    logic [31:0] values[8];
+    bit          pending_seen;
+    longint      released;
+    longint      ro_start;
+    int          count;
+    watchdog_cycles = 9000;
+    set_holds(1'b0, 1'b1, 1'b0);
+    fab_cap_hdr[CLS_NP] = 0;
+    fab_cap_lines[CLS_NP] = 0;
+    start_run();
+    fab_cap_hdr[CLS_NP] = 64;
+    fab_cap_lines[CLS_NP] = 128;
+    owed_hdr[CLS_NP] = 64;
+    owed_lines[CLS_NP] = 128;
+
+    // Reads at stored positions 0, 4 and 8 share bank 0 and wait for NP credits
+    for (int i = 0; i < 9; i++) begin
+      if (i % 4 == 0) begin
+        t = mrd(1'b0);
+        reads.push_back(t);
+      end
+      else begin
+        t = mwr(4, 1'b0);
+      end
+      send(t);
+    end
+    auto_source = 1'b1;
+    wait_cycles(40);
+    for (int i = 0; i < 1650; i++)
+      send(mwr(4, 1'b0));
+
+    // One NP credit each after 700, 1,100 and 1,630 posted issued: the last read has
+    // more than 1,024 posted past it and a count 600 past its stamp
+    for (int r = 0; r < 3; r++) begin
+      count = (r == 0) ? 700 : (r == 1) ? 1100 : 1630;
+      while (issued[CLS_P] < count)
+        @(posedge clk);
+      if (reads[r].issue_cycle != 0)
+        fail($sformatf("read %0d issued with no NP credit", r));
+      released = cycle;
+      fab_budget_hdr[CLS_NP] = 1;
+      while (reads[r].issue_cycle == 0 && cycle < released + 64)
+        @(posedge clk);
+      if (reads[r].issue_cycle == 0)
+        fail($sformatf("read %0d not issued within 64 cycles of its NP credit, %0d posted past it", r,
+                       issued[CLS_P] - reads[r].posted_before));
+    end
+    drain("ordering reads", 600);
+
+    // Posted credits used up and held: later reads and completions wait behind the posted
+    fab_hold[CLS_P] = 1'b1;
+    for (int i = 0; i < 72; i++)
+      send(mwr(4, 1'b0));
+    wait_fill(400);
+    wait_cycles(60);
+    t = mrd(1'b0);
+    held.push_back(t);
+    send(t);
+    t = cpld(16, 64, 3'd0, 1'b1);
+    held.push_back(t);
+    send(t);
+    t = cpld(8, 128);
+    held.push_back(t);
+    send(t);
+    ro_start = cycle;
+    wait_cycles(150);
+    foreach (held[i])
+      if (held[i].issue_cycle != 0)
+        fail($sformatf("TLP %0d of class %0d issued before an older posted write", i, held[i].cls));
+    snapshot(values, pending_seen);
+    if (values[CNT_RO_HELD] == 0 || longint'(values[CNT_RO_HELD]) > cycle - ro_start)
+      fail($sformatf("CNT_RO_HELD %0d over %0d cycles of an RO completion held by a posted write",
+                     values[CNT_RO_HELD], cycle - ro_start));
+
+    // Posted released: completions pass the read held for NP credits, which then follows
+    fab_hold[CLS_P] = 1'b0;
+    wait_cycles(150);
+    if (held[1].issue_cycle == 0 || held[2].issue_cycle == 0)
+      fail("completions did not pass a read held for NP credits");
+    if (held[0].issue_cycle != 0)
+      fail("read issued with no NP credit");
+    fab_hold[CLS_NP] = 1'b0;
+    drain("passing", 600);
+
+    // Completion last flags on txl_cpl
+    send(cpld(16, 64));
+    send(cpld(16, 128));
+    send(cpld(0, 0, 3'd2));
+    send(cpld(128, 0));
+    send(cpld(128, 512));
+    send(cpld(4, 16, 3'd4));
+    send(cpld(32, 4096));
+    drain("completions", 400);
+    check_credits_idle("ordering");
+  endtask
+
+  // ==========================================================================
+  // Test: credit return under starvation, replay with a nearly full bank
+  // ==========================================================================
+
+  task automatic test_credits();
+    tlp_c t;
+    watchdog_cycles = 9000;
+    start_run();
+
+    // Posted region nearly full, then one 512-byte write spanning a replay
+    set_holds(1'b1, 1'b0, 1'b0);
+    for (int i = 0; i < 120; i++)
+      send(mwr(512, 1'b1));
+    auto_source = 1'b1;
+    wait_fill(3000);
+    pending[CLS_P].delete();
+    fab_budget_hdr[CLS_P] = 8;
+    fab_budget_lines[CLS_P] = 32;
+    t = mwr(512, 1'b1);
+    t.force_span = 1'b1;
+    send(t);
+    corrupt_after_span = 1'b1;
+    wait_fill(600);
+    if (pending_count() != 0)
+      fail("spanning write never found credits");
+    wait_cycles(100);
+    fab_hold[CLS_P] = 1'b0;
+    drain("replay with a full bank", 2000);
+
+    // Random mix with random starvation, corrupted flits and implicit numbers
+    fab_random_hold = 60;
+    implicit_percent = 20;
+    for (int i = 0; i < 500; i++) begin
+      if (i % 50 == 25)
+        corrupt_queue.push_back(C_UNC_EQUAL);
+      send(any_tlp($urandom_range(0, 4)));
+    end
+    for (int phase = 0; phase < 6; phase++) begin
+      set_holds(1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)));
+      wait_cycles(150);
+    end
+    set_holds(1'b0, 1'b0, 1'b0);
+    fab_random_hold = 0;
+    drain("random starvation", 4000);
+    check_credits_idle("credits");
+    check_counters("credits", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: AHB registers
+  // ==========================================================================
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] values[8];
+    bit          error;
+    bit          pending_seen;
+    watchdog_cycles = 8000;
+    start_run();
+
+    ahb_expect(REG_ID, 32'h5258_4C31, 32'hFFFF_FFFF, "ID");
+    ahb_expect(REG_CTRL, 32'h0, 32'h1, "CTRL reset");
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFF, "IRQ_ENABLE reset");
+    ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FF7F, "STATUS reset");
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL");
+    ahb_write(REG_IRQ_EN, 32'h0000_00A5);
+    ahb_expect(REG_IRQ_EN, 32'h0000_00A5, 32'hFF, "IRQ_ENABLE");
+    ahb_write(REG_IRQ_EN, 32'h0);
+    foreach (values[i])
+      values[i] = 32'h0;
+    ahb_expect(12'h044, 32'h0, 32'hFFFF_FFFF, "unmapped 0x044");
+    ahb_expect(12'h018, 32'h0, 32'hFFFF_FFFF, "unmapped 0x018");
+    ahb_expect(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped 0xFFC");
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'b001, data, error);
+    if (!error)
+      fail("halfword read not answered with ERROR");
+    ahb_transfer(1'b1, REG_CTRL, 32'h0, 3'b000, data, error);
+    if (!error)
+      fail("byte write not answered with ERROR");
+    ahb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after a refused byte write");
+
+    // Traffic with errors; counters cleared on snapshot
+    for (int i = 0; i < 40; i++)
+      send(any_tlp(i % 5));
+    send_payload(C_ONE);
+    send_payload(C_CRC);
+    send_payload();
+    replay_after_nak();
+    auto_source = 1'b1;
+    drain("ahb traffic", 2000);
+    hclk_wait(16);
+    snapshot(values, pending_seen);
+    if (!pending_seen)
+      fail("SNAPSHOT bit 1 never read 1 while the request was pending");
+    for (int i = 0; i < 8; i++) begin
+      if (i != CNT_RO_HELD && int'(values[i]) != expected_counter(i))
+        fail($sformatf("counter %0d is %0d, expected %0d", i, values[i], expected_counter(i)));
+      counter_base[i] = expected_counter(i);
+    end
+    check_counters("after clearing snapshot", 1'b1);
+
+    // Sticky status, W1C and the interrupt
+    check_status("ahb");
+    ahb_write(REG_IRQ_EN, 32'h0000_000C);
+    hclk_wait(4);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with CRC_FAIL and NAK set and enabled");
+    clear_status(16'h0004);
+    check_status("after W1C of CRC_FAIL");
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with NAK still set");
+    ahb_write(REG_STATUS, 32'h0);
+    hclk_wait(10);
+    check_status("after a write of zero");
+    clear_status(16'h0008);
+    hclk_wait(2);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after every enabled bit was cleared");
+    clear_status(16'hFFFF);
+    check_status("after W1C of every bit");
+    ahb_write(REG_IRQ_EN, 32'h0);
+    ahb_write(REG_CTRL, 32'h0);
+    check_counters("ahb end", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: each reset alone in traffic, first transfers, minimum lengths
+  // ==========================================================================
+
+  task automatic first_ahb_after_hresetn(int low_cycles);
+    logic [31:0] data;
+    bit          error;
+    ahb_request(1'b1, REG_IRQ_EN, 32'h0000_0011, 3'b010, low_cycles, data, error);
+    if (error)
+      fail("write in the first cycle after hresetn got ERROR");
+    ahb_expect(REG_IRQ_EN, 32'h0000_0011, 32'hFF, "IRQ_ENABLE written in the first cycle after hresetn");
+    ahb_write(REG_IRQ_EN, 32'h0);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] values[8];
+    bit          pending_seen;
+    watchdog_cycles = 9000;
+    fab_cap_hdr[CLS_NP] = 1;
+    fab_cap_lines[CLS_NP] = 1;
+    start_run();
+
+    // The only NP credit arrived at E4: a read must still issue
+    send(mrd(1'b0));
+    auto_source = 1'b1;
+    drain("first credit", 400);
+    if (granted_hdr[CLS_NP] != 1)
+      fail("fabric model gave more than one NP credit");
+    fab_cap_hdr[CLS_NP] = 64;
+    fab_cap_lines[CLS_NP] = 128;
+
+    // rst_n alone in mid-traffic; AHB stays usable while it is low
+    for (int i = 0; i < 200; i++)
+      send(any_tlp($urandom_range(0, 4)));
+    wait_cycles(150);
+    clk_reset_assert();
+    fork
+      ahb_expect(REG_ID, 32'h5258_4C31, 32'hFFFF_FFFF, "ID with rst_n low");
+    join_none
+    repeat (16) @(posedge clk);
+
+    // Queued before release, so the first beat and first credits are taken at E4
+    for (int i = 0; i < 60; i++)
+      send(any_tlp($urandom_range(0, 4)));
+    first_capture = -1;
+    clk_reset_release();
+    wait_released();
+    drain("after rst_n", 3000);
+    if (first_capture != release_edge)
+      fail($sformatf("first beat after rst_n captured at %0d, E4 is %0d", first_capture, release_edge));
+    check_counters("after rst_n", 1'b0);
+    check_status("after rst_n");
+
+    // hresetn alone in mid-traffic; the clk side goes on
+    for (int i = 0; i < 200; i++)
+      send(any_tlp($urandom_range(0, 4)));
+    corrupt_queue.push_back(C_CRC);
+    wait_cycles(100);
+    hclk_reset(5, 1'b1);
+    @(posedge hclk);
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFF, "IRQ_ENABLE after hresetn");
+    ahb_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after hresetn");
+    drain("during hresetn", 4000);
+    hclk_wait(16);
+    check_counters("after hresetn", 1'b0);
+    check_status("after hresetn");
+
+    // First AHB transfer after hresetn at its minimum length
+    first_ahb_after_hresetn(4);
+
+    // Both at their minimum length together, in traffic
+    for (int i = 0; i < 100; i++)
+      send(any_tlp($urandom_range(0, 4)));
+    wait_cycles(80);
+    fork
+      hclk_reset(4, 1'b0);
+      begin
+        clk_reset_assert();
+        repeat (16) @(posedge clk);
+        for (int i = 0; i < 60; i++)
+          send(any_tlp($urandom_range(0, 4)));
+        clk_reset_release();
+      end
+    join
+    wait_released();
+    ahb_expect(REG_ID, 32'h5258_4C31, 32'hFFFF_FFFF, "ID after both resets");
+    drain("after both resets", 3000);
+    hclk_wait(16);
+    check_counters("after both resets", 1'b0);
+    check_status("after both resets");
+    check_credits_idle("reset");
+  endtask
+
+  // ==========================================================================
+  // Test: random start state, resets in every cycle of a domain crossing
+  // ==========================================================================
+
+  task automatic snapshot_request_then(int offset, bit clock_side);
+    logic [31:0] data;
+    bit          error;
+    ahb_transfer(1'b1, REG_SNAPSHOT, 32'h1, 3'b010, data, error);
+    if (clock_side) begin
+      repeat (offset) @(posedge clk);
+      clk_reset(16);
+      wait_released();
+    end
+    else begin
+      repeat (offset) @(posedge hclk);
+      hclk_reset(4, 1'b0);
+    end
+  endtask
+
+  task automatic w1c_then(int offset, bit clock_side);
+    logic [31:0] data;
+    bit          error;
+    ahb_transfer(1'b1, REG_STATUS, 32'h0000_00FF, 3'b010, data, error);
+    // A clear cut by hresetn may be lost; the next one must work
+    status_may = clock_side ? 16'h0 : (status_must | status_may);
+    status_must = '0;
+    if (clock_side) begin
+      repeat (offset) @(posedge clk);
+      clk_reset(16);
+      wait_released();
+    end
+    else begin
+      repeat (offset) @(posedge hclk);
+      hclk_reset(4, 1'b0);
+    end
+  endtask
+
+  // A few flits with a CRC error to set status bits and move counters
+  task automatic small_traffic();
+    send(any_tlp($urandom_range(0, 4)));
+    send(any_tlp($urandom_range(0, 4)));
+    send_payload(C_CRC);
+    send_payload(C_ONE);
+    replay_after_nak();
+    auto_source = 1'b1;
+    drain("small traffic", 600);
+    auto_source = 1'b0;
+    hclk_wait(12);
+  endtask
+
+  task automatic test_reset_sweep();
+    watchdog_cycles = 12000;
+    start_run();
+    check_status("from a random start");
+    check_counters("from a random start", 1'b0);
+
+    // Snapshot handshake cut by rst_n in each clk cycle, and by hresetn in each hclk cycle
+    for (int offset = 0; offset < 12; offset++) begin
+      small_traffic();
+      snapshot_request_then(offset, 1'b1);
+      hclk_wait(8);
+      check_counters($sformatf("snapshot cut by rst_n at %0d", offset), 1'b0);
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      small_traffic();
+      snapshot_request_then(offset, 1'b0);
+      @(posedge hclk);
+      check_counters($sformatf("snapshot cut by hresetn at %0d", offset), 1'b0);
+    end
+
+    // W1C handshake cut the same ways
+    for (int offset = 0; offset < 12; offset++) begin
+      small_traffic();
+      w1c_then(offset, 1'b1);
+      hclk_wait(12);
+      check_status($sformatf("W1C cut by rst_n at %0d", offset));
+      small_traffic();
+      check_status($sformatf("status set after W1C cut by rst_n at %0d", offset));
+      clear_status(16'h00FF);
+      check_status($sformatf("W1C after W1C cut by rst_n at %0d", offset));
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      small_traffic();
+      w1c_then(offset, 1'b0);
+      hclk_wait(12);
+      check_status($sformatf("W1C cut by hresetn at %0d", offset));
+      small_traffic();
+      clear_status(16'h00FF);
+      check_status($sformatf("W1C after W1C cut by hresetn at %0d", offset));
+    end
+    check_credits_idle("reset sweep");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int model_errors;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    model_errors = self_check(4);
+    if (model_errors != 0)
+      fail($sformatf("reference model self-check: %0d errors", model_errors));
+    case (test_name)
+      "workload":    test_workload();
+      "errors":      test_errors();
+      "seqwrap":     test_seqwrap();
+      "tlpformat":   test_tlpformat();
+      "dense":       test_dense();
+      "ordering":    test_ordering();
+      "credits":     test_credits();
+      "ahb":         test_ahb();
+      "reset":       test_reset();
+      "reset_sweep": test_reset_sweep();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s: %0d cycles, %0d flits, Ack/Nak latency %0d, TLPs issued P %0d NP %0d Cpl %0d, %0d eligible checks",
+             test_name, cycle, flits_sent, ack_latency, issued[0], issued[1], issued[2], eligible_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
