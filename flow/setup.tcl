@@ -15,7 +15,7 @@ set_thread_count $::env(THREADS)
 # ------------------------------------------------------------------------------
 # All three threshold flavours are read because synthesis may use any of
 # them. Repairs get LVT and RVT only, to keep SLVT under its share.
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir    $platform/lib/NLDM
 set cell_libs  {}
 foreach vt {R L SL} {
