@@ -62,7 +62,7 @@ floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 pdn:       $(LAYOUT_DIR)/3_pdn.odb
 place:     $(LAYOUT_DIR)/4_place.odb
 views:     $(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.lib \
-           $(LAYOUT_DIR)/views/$(LEVEL)_fast.lib
+           $(LAYOUT_DIR)/views/$(LEVEL)_typical.lib $(LAYOUT_DIR)/views/$(LEVEL)_fast.lib
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(FLOORPLAN_DEPS)
 	$(call run_stage,floorplan)
@@ -83,11 +83,12 @@ $(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.lib &: $(LAYO
     flow/views.tcl
 	$(call run_stage,views,CORNER=slow)
 
-$(LAYOUT_DIR)/views/$(LEVEL)_fast.lib: $(LAYOUT_DIR)/4_place.odb flow/views.tcl
+$(LAYOUT_DIR)/views/$(LEVEL)_fast.lib $(LAYOUT_DIR)/views/$(LEVEL)_typical.lib: \
+    $(LAYOUT_DIR)/views/$(LEVEL)_%.lib: $(LAYOUT_DIR)/4_place.odb flow/views.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) CORNER=fast /usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/views_fast.time \
-	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/views_fast.log flow/views.tcl \
-	  > /dev/null || (tail -20 $(LAYOUT_DIR)/logs/views_fast.log; exit 1)
+	$(LAYOUT_ENV) CORNER=$* /usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/views_$*.time \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/views_$*.log flow/views.tcl \
+	  > /dev/null || (tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1)
 
 $(BUILD_ROOT)/flit_check/views/%:
 	$(MAKE) views LEVEL=flit_check
