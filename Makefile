@@ -193,3 +193,10 @@ signoff:
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(CI_OUT) $(BUILD)/early
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi all
