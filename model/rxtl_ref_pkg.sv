@@ -858,8 +858,14 @@ package rxtl_ref_pkg;
       packed_dws = 0;
     endfunction
 
+    // Written as separate tests: Verilator 5.046 returned 0 from the one-line
+    // OR of these terms while a TLP was still half packed
     function bit busy();
-      return current != null || queue.size() > 0 || replaying;
+      if (current != null)
+        return 1'b1;
+      if (queue.size() > 0)
+        return 1'b1;
+      return replaying;
     endfunction
 
     // Fill a 59-DW area from the queue; a forced span starts two DWs from the end
