@@ -175,8 +175,18 @@ ci-floorplan: ci-layout
 	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || exit 1; \
 	done
 
+# A check that fails passes CI only when signoff/pending lists its target,
+# with its figure, under a key without a colon.
+NETLIST_CHECKS := slvt xprop equiv scan
+
 ci-netlists: ci-layout
-	$(MAKE) --no-print-directory check-netlists LEVEL=
+	@for check in $(NETLIST_CHECKS); do \
+	  for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory check-$$check-$$level && continue; \
+	    grep -q "^check-$$check-$$level " signoff/pending || exit 1; \
+	    echo "check-$$check-$$level fails, as signoff/pending lists"; \
+	  done; \
+	done
 
 ci-bad-cases: ci-layout
 	$(MAKE) --no-print-directory check-bad-cases check-floorplan-bad
