@@ -196,7 +196,7 @@ Offset      Name                Access   Reset         Content
 0x000       ID                  RO       0x52584C31    block identifier
 0x004       CTRL                RW       0x00000000    bit 0 COUNT_CLEAR_ON_SNAPSHOT
 0x008       STATUS              RO/W1C   0x00000000    bits 6:0 the sticky flags of the flit check (specification, Status
-                                                       and counters), bit 7 BEAT_QUEUE_FULL, bit 15 spare (reads 0 in the
+                                                       and counters), bits 14:7 reserved, bit 15 spare (reads 0 in the
                                                        base revision)
 0x00C       IRQ_ENABLE          RW       0x00000000    bits 7:0 and 15, one enable per STATUS bit
 0x010       SNAPSHOT            W/RO     0x00000000    bit 0 writes 1 to request a snapshot and reads 0, bit 1 reads 1
@@ -218,11 +218,10 @@ in the same ``clk`` cycle. With COUNT_CLEAR_ON_SNAPSHOT set, every counter
 restarts from 0 in the capture cycle. Discard pops are not counted in
 CNT_TLP_*.
 
-STATUS bits 6:0 and 15 are held in the flit check and bit 7 in the top, all on
-``clk``. A W1C is carried to ``clk`` through a handshake, so a read of STATUS
+STATUS bits 6:0 and 15 are held in the flit check on ``clk``; bits 14:7 read
+0. IRQ_ENABLE bit 7 is writable and has no effect. A W1C is carried to ``clk`` through a handshake, so a read of STATUS
 right after a W1C may still show the bit for up to 8 ``hclk`` cycles.
-BEAT_QUEUE_FULL is set in any cycle in which the beat queue holds its full
-depth. ``ahb_irq`` is the OR of STATUS AND IRQ_ENABLE, registered on ``hclk``.
+``ahb_irq`` is the OR of STATUS AND IRQ_ENABLE, registered on ``hclk``.
 
 SEQ holds a copy of E taken on ``clk`` and carried to ``hclk`` as one value, so
 a read never shows a mix of two values. It may lag E by a few ``hclk`` cycles

@@ -22,14 +22,16 @@ The design has three levels, listed below with their planned sizes.
 ==========  ================  ===================  ===========  ======================================
 Level       Module            Instances            Cells        Macros per instance
 ==========  ================  ===================  ===========  ======================================
-Top         ``rxtl``          1                    30,000 own   none (holds the five partitions)
-Flit check  ``flit_check``    ``u_flit_check``     65,000       none
-Queue bank  ``queue_bank``    ``u_bank0`` to       50,000 each  3 ``fakeregfile_128x64``,
+Top         ``rxtl``          1                    14,134 own   none (holds the five partitions)
+Flit check  ``flit_check``    ``u_flit_check``     95,060       none
+Queue bank  ``queue_bank``    ``u_bank0`` to       48,772 each  3 ``fakeregfile_128x64``,
                               ``u_bank3``                       8 ``fakeram7_64x256``
 ==========  ================  ===================  ===========  ======================================
 
-The cell counts are estimates (planned) and are replaced by the counts of the
-first synthesis. The sizing parameter ``LINE_BYTES`` sets the bank line width
+The cell counts are those of the first synthesis with registers kept; the
+plan's estimates were 30,000, 65,000 and 50,000. The flit check came out 46%
+over its estimate and stays below what sign-off runs in one level, so the line
+width stays at 128 bytes. The sizing parameter ``LINE_BYTES`` sets the bank line width
 and the fabric data width. It accepts 64 to 128 and is built at 128, which the
 output throughput needs. A line is 128 bytes (32 DW).
 
@@ -337,10 +339,10 @@ Completions
 -----------
 
 A completion is the last of its request when it has no data, when its status
-is not 0, or when its Byte Count is at most 4 x Length. Note that a completion
-whose first byte is not DW-aligned (Lower Address[1:0] not 0, carried in
-OHC-A) is judged by the same rule, so a final completion of one to three bytes
-can follow a completion already reported as last.
+is not 0, or when Byte Count + LA is at most 4 x Length. LA is Lower
+Address[1:0], carried in bits [1:0] of OHC-A (DW4 of the stored header), and
+is 0 when OHC-A is absent. A Byte Count of 0 (4096) is never last by the
+third test.
 
 Splitter and banks
 ==================
@@ -557,8 +559,8 @@ Completion report
 For every completion that is issued or popped as a discard, the top pulses
 ``txl_cpl_valid`` with ``txl_cpl_tag`` (DW1[13:0]), ``txl_cpl_last`` (by the rule
 of the completion section) and ``txl_cpl_dcred`` (its data credits, 0 to 32).
-The pulse comes in the cycle in which its header is, or would be, on
-``fab_tlp_`` (planned). The transmit layer uses it to release the part of each
+The pulse comes one cycle after its header is, or would be, on
+``fab_tlp_``. The transmit layer uses it to release the part of each
 request's completion reservation that was not used. A malformed completion is
 never reported.
 
@@ -574,12 +576,13 @@ The fixed latencies are listed below, counted in ``clk`` cycles.
    * - Path
      - Latency
    * - Beat 0 input edge to ``txl_acknak_`` at the pins
-     - at most 8, from the flit check's output register and one register at
-       the pin, and exactly 8 (planned)
+     - 6: 5 to the flit check's output register and one register at the pin
+       (the limit is 8)
    * - Beat 0 input edge to ``txl_dlp_`` at the pins
-     - same as Ack/Nak (planned)
+     - 6, as Ack/Nak
    * - Last slot at the flit check to ``head_*``
-     - fixed, covering the skid wait (planned)
+     - 12 edges after the flit check's beat register, at every bank; it
+       covers the write skid's worst wait of 6 cycles
    * - Pop register to the next header of that bank and class being eligible
      - 1 for the successor, and the entry after it from edge t+4, against the
        7 that the requirement allows
@@ -599,8 +602,7 @@ Status and counters
 ===================
 
 The flit check holds the sticky flags and pulses the events below on
-``clk``. The top counts the events on ``clk`` and holds the BEAT_QUEUE_FULL
-flag.
+``clk``. The top counts the events on ``clk``.
 
 =====  =================  ===========================================  =====  ================================
 Flag   Name               Set by                                       Event  Pulse
@@ -709,5 +711,13 @@ replay protocol between a transmitter with a replay buffer and this receiver,
 over a link that corrupts and drops flits, with small sequence numbers so that
 the wrap is reached. The second is the issue pipeline, cycle by cycle, with
 the two-deep summaries, stamps, ordered pointers, pops, refresh latency and
-credits. Their results and the decisions they forced are recorded here when
-they have run (planned).
+credits. Both pass. The replay model found that a lost Nak together with lost Acks
+livelocks the link unless an explicit duplicate in NAK_SCHEDULED is answered
+with Nak(E) again, which the sequence rules now state. It also showed that
+implicit numbering is safe only if the MAC never loses a whole flit silently
+(a lost flit must show as a framing error), and that the first payload flit
+of a replay must carry an explicit number. The issue model confirmed that an
+ordered bit kept only for heads, or a discard pop that is not counted in its
+class, hangs the port, and that the refresh must take a header written to
+the same slot in the same cycle. The models' own notes give sizes, run times
+and what each leaves out.
