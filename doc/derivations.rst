@@ -5,10 +5,9 @@ RXTL Sizes and Margins
 .. sectnum::
    :suffix: .
 
-The main sizes and margins of RXTL are derived here from the cell estimates,
+The main sizes and margins of RXTL are derived here from the first synthesis,
 the kit's macro and track sizes and the rules of the specification. Figures
-that rest on the cell estimates are marked (planned) and are recomputed from
-the first synthesis and floorplan.
+still marked (planned) have not been measured on a layout yet.
 
 Partitions and die
 ==================
@@ -16,9 +15,9 @@ Partitions and die
 Cell area
 ---------
 
-The average placed cell is taken as 0.155 um\ :sup:`2` (planned). This is one
-scan flop (SDFHx1, 0.364 um\ :sup:`2`) in five cells, with the other gates
-averaging about 0.10 um\ :sup:`2`. The macro sizes come from their LEF views:
+The first synthesis (registers kept) gave the cell counts and areas below,
+about 0.16 um\ :sup:`2` a cell in the flit check and 0.17 in the bank, where
+the plan had assumed 0.125. The macro sizes come from their LEF views:
 ``fakeram7_64x256`` is 33.25 x 46.8 um (1,556.1 um\ :sup:`2`) and
 ``fakeregfile_128x64`` is 8.36 x 33.6 um (280.9 um\ :sup:`2`), so a bank
 carries 13,291.5 um\ :sup:`2` of macros.
@@ -26,43 +25,42 @@ carries 13,291.5 um\ :sup:`2` of macros.
 Partition sizes
 ---------------
 
-Utilization is cells plus macros over the partition area. The table below
-gives the area each level needs at its starting utilization and the shape
-chosen for it.
+Utilization is cells plus macros over the core area. The table below gives
+each partition's synthesized size, its starting utilization target and the
+outline chosen for it (the derivation stands in the floorplan settings).
 
 ==========  =======  ===============  ===============  ===========  ===============  ==================
-Level       Cells    Cell area        Macro area       Utilization  Area needed      Shape (planned)
+Level       Cells    Cell area        Macro area       Target       Core area        Outline
 ==========  =======  ===============  ===============  ===========  ===============  ==================
-Flit check  65,000   10,075 um²       0                60%          16,792 um²       168 x 100 um
-Bank        50,000   7,750 um²        13,291.5 um²     62%          33,938 um²       189 x 180 um
-Top         30,000   4,650 um²        0                n/a          n/a              168 x 80 um region
-                                                                                     and the north band
+Flit check  95,060   14,961 um²       0                60%          27,039 um²       306.0 x 91.8 um
+Bank        48,772   10,221 um²       13,291.5 um²     62%          37,981 um²       192.9 x 203.6 um
+Top         14,134   2,476 um²        0                none         band and centre  north band 16 um
 ==========  =======  ===============  ===============  ===========  ===============  ==================
 
-The banks take the full height of the partition row, 180 um. The flit check is
-held to 100 um so that the top logic above it is 80 um tall, which the
-output-chain pin segment needs (section Pins per edge segment). At 189 x 180 um
-a bank is at 61.9% and the flit check at 168 x 100 um is at 60.0%. The top's
-own cells fill about 35% of their region, which leaves room for the band's
-repeaters and the spare cells.
+After floorplanning (tap cells, port buffers) the flit check starts at 61.9%
+and a bank at 61.9%, read by the floorplan check. The banks take the full
+height of the partition row. The flit check is 91.8 um tall, so the top logic
+above it has the height that the output-chain pin segment needs (section Pins
+per edge segment).
 
 Inside a bank the two macro rows are 4 x 33.25 = 133 um wide, which leaves
-56 um for the three logic columns (planned: 22 um inner, 12 um middle, 22 um
-outer). Each macro row is 46.8 um tall, so the middle region between the rows
-is 86.4 um tall.
+about 60 um for the three logic columns (inner, middle and outer). Each macro
+row is 46.8 um tall.
 
 Die and channels
 ----------------
 
-The four channels between the side-by-side partitions are 12 um each, the
-limit. They carry the beat and output-chain buses straight across on M4 and M6
-at matching pin heights, so they need no routing tracks of their own, and they
-hold no standard-cell rows. The die is therefore
+The four channels between the side-by-side partitions are 9.9 to 10.3 um,
+under the 12 um limit. They carry the beat and output-chain buses straight
+across on M4 and M6 at matching pin heights and hold no standard-cell rows.
+The die is
 
-* width 4 x 189 + 168 + 4 x 12 = 972 um (planned),
-* height 180 + 15 (north band) = 195 um (planned),
+* width 4 x 192.9 + 306.0 + 4 x 10 (about) = 1,120.8 um,
+* height 203.6 + 16 (north band) + margins = 224.1 um,
 
-which is 4.98 to 1, the 5:1 outline, and 0.190 mm\ :sup:`2`.
+which is 5.0 to 1, the 5:1 outline, and 0.251 mm\ :sup:`2`. The plan's first
+estimate of 970 x 194 um rested on 0.125 um\ :sup:`2` a cell and would have
+filled the flit check to 120%.
 
 Pins per edge segment
 =====================
