@@ -247,6 +247,7 @@ module rxtl_tb;
   // Scoreboard
   tlp_c   data_tlp = null;
   tlp_c   issue_tlp = null;
+  tlp_c   split = null;
   int     data_line = 0;
   longint bus_free = 0;
   int     posted_done = 0;
@@ -552,21 +553,21 @@ module rxtl_tb;
     return 1'b1;
   endfunction
 
-  function automatic void expect_tlp(tlp_c split);
-    if (split.malformed) begin
+  function automatic void expect_tlp(tlp_c new_tlp);
+    if (new_tlp.malformed) begin
       status_must[ST_MALFORMED] = 1'b1;
       return;
     end
-    if (split.nullified)
+    if (new_tlp.nullified)
       status_must[ST_NULLIFIED] = 1'b1;
-    exp_class[split.cls].push_back(split);
-    if (split.cls == CLS_CPL)
-      cpl_expect.push_back(split);
-    if (!split.nullified) begin
-      occ_hdr[split.bank][split.cls]++;
-      occ_lines[split.bank][split.cls] += split.lines;
-      added_hdr[split.bank][split.cls]++;
-      added_lines[split.bank][split.cls] += split.lines;
+    exp_class[new_tlp.cls].push_back(new_tlp);
+    if (new_tlp.cls == CLS_CPL)
+      cpl_expect.push_back(new_tlp);
+    if (!new_tlp.nullified) begin
+      occ_hdr[new_tlp.bank][new_tlp.cls]++;
+      occ_lines[new_tlp.bank][new_tlp.cls] += new_tlp.lines;
+      added_hdr[new_tlp.bank][new_tlp.cls]++;
+      added_lines[new_tlp.bank][new_tlp.cls] += new_tlp.lines;
     end
   endfunction
 
@@ -604,8 +605,10 @@ module rxtl_tb;
       if (result.accepted)
         in_accepted++;
     end
-    while (receiver.splitter.done.size() > 0)
-      expect_tlp(receiver.splitter.done.pop_front());
+    while (receiver.splitter.done.size() > 0) begin
+      split = receiver.splitter.done.pop_front();
+      expect_tlp(split);
+    end
   endfunction
 
   // A directed command, else the automatic source, makes the next flit
@@ -805,11 +808,20 @@ module rxtl_tb;
   endfunction
 
   // Discarded heads are popped without output
-  function automatic void skip_discards(int c);
+  function automatic void skip_discards(int skip_class);
     tlp_c t;
-    while (exp_class[c].size() > 0 && exp_class[c][0].nullified) begin
-      t = exp_class[c].pop_front();
-      if (c == CLS_P)
+    // Separate tests: Verilator 5.046 misjudges some one-line conditions on
+    // class handles (the model's transmitter showed it)
+    forever begin
+      if (exp_class[skip_class].size() == 0)
+        break;
+      t = exp_class[skip_class][0];
+      if (t == null)
+        break;
+      if (!t.nullified)
+        break;
+      t = exp_class[skip_class].pop_front();
+      if (skip_class == CLS_P)
         posted_done++;
     end
   endfunction
@@ -852,31 +864,31 @@ module rxtl_tb;
     class_last_issue[c] = cycle;
   endfunction
 
-  task automatic check_header(int c);
+  task automatic check_header(int issue_class);
     sink_t entry;
     if (fab_tlp_hdr !== issue_tlp.hdr)
-      fail($sformatf("class %0d header %h, expected %h", c, fab_tlp_hdr, issue_tlp.hdr));
+      fail($sformatf("class %0d header %h, expected %h", issue_class, fab_tlp_hdr, issue_tlp.hdr));
 
     // Fabric credits
-    if (used_hdr[c] + 1 > granted_hdr_prev[c])
-      fail($sformatf("class %0d issued with no header credit", c));
-    if (used_lines[c] + issue_tlp.lines > granted_lines_prev[c])
-      fail($sformatf("class %0d issued %0d lines with %0d line credits", c, issue_tlp.lines,
-                     granted_lines_prev[c] - used_lines[c]));
-    used_hdr[c]++;
-    used_lines[c] += issue_tlp.lines;
+    if (used_hdr[issue_class] + 1 > granted_hdr_prev[issue_class])
+      fail($sformatf("class %0d issued with no header credit", issue_class));
+    if (used_lines[issue_class] + issue_tlp.lines > granted_lines_prev[issue_class])
+      fail($sformatf("class %0d issued %0d lines with %0d line credits", issue_class, issue_tlp.lines,
+                     granted_lines_prev[issue_class] - used_lines[issue_class]));
+    used_hdr[issue_class]++;
+    used_lines[issue_class] += issue_tlp.lines;
     entry.when = 64'(cycle + sink_delay);
-    entry.cls = 2'(c);
+    entry.cls = 2'(issue_class);
     entry.lines = 4'(issue_tlp.lines);
     sink_queue.push_back(entry);
 
     // Ordering against older posted requests
-    if (c == CLS_P) begin
+    if (issue_class == CLS_P) begin
       p_issue_time[issue_tlp.posted_before] = cycle;
       posted_done++;
     end
     else if (posted_effective() < issue_tlp.posted_before) begin
-      fail($sformatf("class %0d TLP passed an older posted request (%0d of %0d posted issued)", c,
+      fail($sformatf("class %0d TLP passed an older posted request (%0d of %0d posted issued)", issue_class,
                      posted_effective(), issue_tlp.posted_before));
     end
 
@@ -890,9 +902,9 @@ module rxtl_tb;
       data_line = 0;
       bus_free = cycle + issue_tlp.lines;
     end
-    occ_hdr[issue_tlp.bank][c]--;
-    occ_lines[issue_tlp.bank][c] -= issue_tlp.lines;
-    issued[c]++;
+    occ_hdr[issue_tlp.bank][issue_class]--;
+    occ_lines[issue_tlp.bank][issue_class] -= issue_tlp.lines;
+    issued[issue_class]++;
     issue_tlp.issue_cycle = cycle;
     if (measure_out) begin
       out_starts++;
@@ -919,7 +931,10 @@ module rxtl_tb;
         end
         else begin
           issue_tlp = exp_class[c].pop_front();
-          check_header(c);
+          if (issue_tlp == null)
+            fail($sformatf("class %0d TLP with an empty expected entry, header %h", c, fab_tlp_hdr));
+          else
+            check_header(c);
         end
       end
     end
