@@ -63,7 +63,9 @@ instances needs. The floorplan check passed at all three levels (utilization
 their sides, macros R0 and MY, signal wires M2 to M6 or M7, 89 chains). The
 scan shift simulation passed on every chain of every level (flit check
 32 x 730, banks 12 x 1,490, top flat 89 chains). The SLVT share is 0.4%,
-0.1% and 0.0% of placed cells.
+0.1% and 0.0% of placed cells. The equivalence checker proved each level's
+placed netlist equal to its RTL with scan held off (bank 23 s, flit check
+59 s, top with its partitions as boxes 6 s).
 
 4 What failed or was not checked
 ================================

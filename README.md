@@ -50,8 +50,11 @@ OCV, uncertainty, scan flops and clock gates, on ideal clocks.
 | SLVT at most 32% of cells | all | 2.7% / 1.1% / 2.3% | met at synthesis |
 | Scan chains 32 / 12 per bank / 8 + 1 | all | 32 x 730, 12 x 1,490, 8 x 418 + 1 x 348 | stitched; bank chains longer than the plan's 540 |
 | Ack/Nak within 8 cycles of beat 0 | flit_check + rxtl | 6 cycles (5 in the partition, 1 at the pin) | by design; bench not yet passing |
-| Input 128 and output 128 bytes per cycle | rxtl | not measured | open (bench) |
-| Setup 22 ps, hold 8 ps, OCV 5%, port budgets | all | in the SDC; early check passes at the partitions | top early check: see `runs/` |
+| Input 128 and output 128 bytes per cycle | rxtl | not measured: no bench run passes yet | open |
+| Setup 22 ps, hold 8 ps, OCV 5%, port budgets | all | in the SDC; the early sign-off check passes (PARTIAL) at every level | whole timing open |
+| Placed netlist equal to the RTL | all | proved at every level (scan held off) | met |
+| Scan shift through every chain | all | 89 chains shift at 100 MHz | met |
+| No control output unknown after reset | all | top passes; partitions leave valid-qualified fields unknown | open |
 | Static IR drop 2.5% per rail | all | not measured | open (not routed) |
 | Spares 2 to 3%, 25 um coverage | all | not placed | open |
 | Metal-only respin | all | hooks in the RTL (kept AO21 and tie cells, spare status bit) | open |
