@@ -54,4 +54,34 @@ package rxtl_pkg;
   localparam int TOP_CLK_CHAINS  = 8;
   localparam int CHAINS          = FC_CHAINS + BANKS * BANK_CHAINS + TOP_CLK_CHAINS + 1;
 
+  // ---------------------------------------------------------------------------
+  // FEC field GF(2^8), polynomial 0x11D, for constant functions
+  // ---------------------------------------------------------------------------
+  function automatic logic [7:0] gf_times_alpha(logic [7:0] value);
+    return value[7] ? ((value << 1) ^ 8'h1D) : (value << 1);
+  endfunction
+
+  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+    logic [7:0] product;
+    logic [7:0] term;
+    product = 8'h00;
+    term    = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) begin
+        product = product ^ term;
+      end
+      term = gf_times_alpha(term);
+    end
+    return product;
+  endfunction
+
+  function automatic logic [7:0] gf_pow(int power);
+    logic [7:0] value;
+    value = 8'h01;
+    for (int i = 0; i < power; i++) begin
+      value = gf_times_alpha(value);
+    end
+    return value;
+  endfunction
+
 endpackage

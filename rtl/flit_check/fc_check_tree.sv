@@ -1,7 +1,9 @@
 // ============================================================================
 // fc_check_tree.sv : CRC and syndrome XOR tree of one beat
 // ============================================================================
-module fc_check_tree (
+module fc_check_tree
+  import rxtl_pkg::*;
+(
   input  logic [1023:0] block,
   input  logic [1023:0] block_copy,
   output logic [63:0]   crc,
@@ -14,24 +16,6 @@ module fc_check_tree (
   // --------------------------------------------------------------------------
   // Code constants
   // --------------------------------------------------------------------------
-  function automatic logic [7:0] gf_times_alpha(logic [7:0] value);
-    return value[7] ? ((value << 1) ^ 8'h1D) : (value << 1);
-  endfunction
-
-  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
-    logic [7:0] product;
-    logic [7:0] term;
-    product = 8'h00;
-    term    = a;
-    for (int i = 0; i < 8; i++) begin
-      if (b[i]) begin
-        product = product ^ term;
-      end
-      term = gf_times_alpha(term);
-    end
-    return product;
-  endfunction
-
   // Block byte j, bit b adds x^(64 + 8*(127-j) + b) mod G to the CRC.
   function automatic logic [1023:0] crc_mask(int out_bit);
     logic [63:0]   power;

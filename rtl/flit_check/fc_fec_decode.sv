@@ -1,7 +1,9 @@
 // ============================================================================
 // fc_fec_decode.sv : single-symbol error location per interleave
 // ============================================================================
-module fc_fec_decode (
+module fc_fec_decode
+  import rxtl_pkg::*;
+(
   input  logic         clk,
 
   input  logic         load,
@@ -17,33 +19,6 @@ module fc_fec_decode (
   // --------------------------------------------------------------------------
   // Code constants
   // --------------------------------------------------------------------------
-  function automatic logic [7:0] gf_times_alpha(logic [7:0] value);
-    return value[7] ? ((value << 1) ^ 8'h1D) : (value << 1);
-  endfunction
-
-  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
-    logic [7:0] product;
-    logic [7:0] term;
-    product = 8'h00;
-    term    = a;
-    for (int i = 0; i < 8; i++) begin
-      if (b[i]) begin
-        product = product ^ term;
-      end
-      term = gf_times_alpha(term);
-    end
-    return product;
-  endfunction
-
-  function automatic logic [7:0] gf_pow(int power);
-    logic [7:0] value;
-    value = 8'h01;
-    for (int i = 0; i < power; i++) begin
-      value = gf_times_alpha(value);
-    end
-    return value;
-  endfunction
-
   function automatic logic [7:0] scale_mask(int power, int out_bit);
     logic [7:0] mask;
     logic [7:0] weight;

@@ -1,7 +1,9 @@
 // ============================================================================
 // fc_syndrome.sv : flit syndromes and raw CRC from two beats
 // ============================================================================
-module fc_syndrome (
+module fc_syndrome
+  import rxtl_pkg::*;
+(
   input  logic          clk,
 
   input  logic          beat_valid_q,
@@ -28,33 +30,6 @@ module fc_syndrome (
   // --------------------------------------------------------------------------
   function automatic logic [63:0] crc_times_x(logic [63:0] value);
     return value[63] ? ((value << 1) ^ CRC_POLY) : (value << 1);
-  endfunction
-
-  function automatic logic [7:0] gf_times_alpha(logic [7:0] value);
-    return value[7] ? ((value << 1) ^ 8'h1D) : (value << 1);
-  endfunction
-
-  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
-    logic [7:0] product;
-    logic [7:0] term;
-    product = 8'h00;
-    term    = a;
-    for (int i = 0; i < 8; i++) begin
-      if (b[i]) begin
-        product = product ^ term;
-      end
-      term = gf_times_alpha(term);
-    end
-    return product;
-  endfunction
-
-  function automatic logic [7:0] gf_pow(int power);
-    logic [7:0] value;
-    value = 8'h01;
-    for (int i = 0; i < power; i++) begin
-      value = gf_times_alpha(value);
-    end
-    return value;
   endfunction
 
   // All-ones start value carried over 242 bytes.
