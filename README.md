@@ -31,8 +31,9 @@ with its figure.
 
 ## Targets and measured results
 
-Figures are from the runs of 2026-12-23 on commit ef6303f (layout) and the
-latest commit (bench), recorded in `runs/`. Placed timing is at SS with 5%
+Figures are from the runs of 2026-12-23 on commit ef6303f (layout; the flit
+check's synthesis and placement gave the same figures again at commit
+29cd852) and commit ac8cd0b (bench), recorded in `runs/`. Placed timing is at SS with 5%
 OCV, uncertainty, scan flops and clock gates, on ideal clocks.
 
 | Target (specification) | Level | Measured | Status |
