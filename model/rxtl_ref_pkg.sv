@@ -497,6 +497,57 @@ package rxtl_ref_pkg;
     endfunction
   endclass
 
+  // ==========================================================================
+  // One TLP queue per class
+  // ==========================================================================
+  // Three named queues behind a class index: Verilator 5.046 loses entries
+  // of an unpacked array of queues indexed by a variable.
+  class class_queues_c;
+    tlp_c posted[$];
+    tlp_c nonposted[$];
+    tlp_c completion[$];
+
+    function int size(int cls);
+      case (cls)
+        0:       return posted.size();
+        1:       return nonposted.size();
+        default: return completion.size();
+      endcase
+    endfunction
+
+    function tlp_c at(int cls, int index);
+      case (cls)
+        0:       return posted[index];
+        1:       return nonposted[index];
+        default: return completion[index];
+      endcase
+    endfunction
+
+    function tlp_c pop(int cls);
+      case (cls)
+        0:       return posted.pop_front();
+        1:       return nonposted.pop_front();
+        default: return completion.pop_front();
+      endcase
+    endfunction
+
+    function void push(int cls, tlp_c t);
+      case (cls)
+        0:       posted.push_back(t);
+        1:       nonposted.push_back(t);
+        default: completion.push_back(t);
+      endcase
+    endfunction
+
+    function void clear(int cls);
+      case (cls)
+        0:       posted.delete();
+        1:       nonposted.delete();
+        default: completion.delete();
+      endcase
+    endfunction
+  endclass
+
   // The builder is a class so that its body is compiled once
   class tlp_builder_c;
     static function tlp_c build(logic [7:0] tlp_type, int length, dw_t dw1, dw_t dw2, dw_t dw3,

@@ -215,7 +215,7 @@ module rxtl_tb;
   longint first_capture   = -1;
 
   // Partner TLPs waiting for credits, by class
-  tlp_c   pending[3][$];
+  class_queues_c pending = new();
   int     rr_class = 0;
   int     consumed_hdr[3];
   int     consumed_data[3];
@@ -239,7 +239,7 @@ module rxtl_tb;
 
   acknak_t     ack_expect[$];
   logic [47:0] dlp_expect[$];
-  tlp_c        exp_class[3][$];
+  class_queues_c exp_class = new();
   tlp_c        cpl_expect[$];
   int          ack_latency = -1;
   bit          auto_replay = 1'b1;
@@ -357,8 +357,8 @@ module rxtl_tb;
     sink_queue.delete();
     total_starts = 0;
     for (int c = 0; c < 3; c++) begin
-      pending[c].delete();
-      exp_class[c].delete();
+      pending.clear(c);
+      exp_class.clear(c);
       consumed_hdr[c] = 0;
       consumed_data[c] = 0;
       fc_hdr_view[c] = 0;
@@ -504,11 +504,11 @@ module rxtl_tb;
       found = 1'b0;
       for (int i = 0; i < 3; i++) begin
         c = (rr_class + i) % 3;
-        if (pending[c].size() == 0)
+        if (pending.size(c) == 0)
           continue;
-        t = pending[c][0];
+        t = pending.at(c, 0);
         if (credit_fits(c, t.dcred)) begin
-          void'(pending[c].pop_front());
+          void'(pending.pop(c));
           consumed_hdr[c] = (consumed_hdr[c] + 1) & 12'hFFF;
           consumed_data[c] = (consumed_data[c] + t.dcred) & 16'hFFFF;
           partner.queue.push_back(t);
@@ -523,7 +523,7 @@ module rxtl_tb;
   endfunction
 
   function automatic int pending_count();
-    return pending[0].size() + pending[1].size() + pending[2].size();
+    return pending.size(0) + pending.size(1) + pending.size(2);
   endfunction
 
   function automatic bit source_flit(output flit_t flit, output int kind);
@@ -560,7 +560,7 @@ module rxtl_tb;
     end
     if (new_tlp.nullified)
       status_must[ST_NULLIFIED] = 1'b1;
-    exp_class[new_tlp.cls].push_back(new_tlp);
+    exp_class.push(new_tlp.cls, new_tlp);
     if (new_tlp.cls == CLS_CPL)
       cpl_expect.push_back(new_tlp);
     if (!new_tlp.nullified) begin
@@ -799,8 +799,8 @@ module rxtl_tb;
   function automatic int posted_effective();
     int count;
     count = posted_done;
-    for (int i = 0; i < exp_class[CLS_P].size(); i++) begin
-      if (!exp_class[CLS_P][i].nullified)
+    for (int i = 0; i < exp_class.size(CLS_P); i++) begin
+      if (!exp_class.at(CLS_P, i).nullified)
         break;
       count++;
     end
@@ -813,14 +813,14 @@ module rxtl_tb;
     // Separate tests: Verilator 5.046 misjudges some one-line conditions on
     // class handles (the model's transmitter showed it)
     forever begin
-      if (exp_class[skip_class].size() == 0)
+      if (exp_class.size(skip_class) == 0)
         break;
-      t = exp_class[skip_class][0];
+      t = exp_class.at(skip_class, 0);
       if (t == null)
         break;
       if (!t.nullified)
         break;
-      t = exp_class[skip_class].pop_front();
+      t = exp_class.pop(skip_class);
       if (skip_class == CLS_P)
         posted_done++;
     end
@@ -926,11 +926,11 @@ module rxtl_tb;
       end
       else begin
         skip_discards(c);
-        if (exp_class[c].size() == 0) begin
+        if (exp_class.size(c) == 0) begin
           fail($sformatf("unexpected class %0d TLP, header %h", c, fab_tlp_hdr));
         end
         else begin
-          issue_tlp = exp_class[c].pop_front();
+          issue_tlp = exp_class.pop(c);
           if (issue_tlp == null)
             fail($sformatf("class %0d TLP with an empty expected entry, header %h", c, fab_tlp_hdr));
           else
@@ -1359,7 +1359,7 @@ module rxtl_tb;
   endfunction
 
   function automatic void send(tlp_c request);
-    pending[request.cls].push_back(request);
+    pending.push(request.cls, request);
   endfunction
 
   // ==========================================================================
@@ -1408,8 +1408,8 @@ module rxtl_tb;
     int count;
     count = 0;
     for (int c = 0; c < 3; c++)
-      for (int i = 0; i < exp_class[c].size(); i++)
-        if (!exp_class[c][i].nullified)
+      for (int i = 0; i < exp_class.size(c); i++)
+        if (!exp_class.at(c, i).nullified)
           count++;
     return count;
   endfunction
@@ -1440,7 +1440,7 @@ module rxtl_tb;
     if (drain_waited > drain_limit) begin
       fail($sformatf("%s: not drained after %0d cycles: pending %0d, commands %0d, beats %0d, acks %0d, dlp %0d, TLPs P %0d NP %0d Cpl %0d, txl_cpl %0d",
                      drain_name, drain_limit, pending_count(), mac_commands.size(), beat_queue.size(), ack_expect.size(),
-                     dlp_expect.size(), exp_class[0].size(), exp_class[1].size(), exp_class[2].size(), cpl_expect.size()));
+                     dlp_expect.size(), exp_class.size(0), exp_class.size(1), exp_class.size(2), cpl_expect.size()));
       drain_active = 1'b0;
     end
   endtask
@@ -1518,7 +1518,7 @@ module rxtl_tb;
     auto_source = 1'b1;
     wait_fill(4000);
     for (int c = 0; c < 3; c++)
-      pending[c].delete();
+      pending.clear(c);
     while (partner.busy() || beat_queue.size() > 0)
       @(posedge clk);
     wait_cycles(COMMIT_MARGIN);
@@ -1562,7 +1562,7 @@ module rxtl_tb;
     measure_in = 1'b0;
     fill_mode = 1'b0;
     for (int c = 0; c < 3; c++)
-      pending[c].delete();
+      pending.clear(c);
     drain("input phase", 3000);
     in_rate = (in_last > in_first) ? 256.0 * real'(in_accepted) / real'(in_last - in_first + 1) : 0.0;
     in_tlp_rate = (in_last > in_first) ? real'(in_tlp_bytes) / real'(in_last - in_first + 1) : 0.0;
@@ -1706,7 +1706,7 @@ module rxtl_tb;
       @(posedge clk);
     fill_mode = 1'b0;
     for (int c = 0; c < 3; c++)
-      pending[c].delete();
+      pending.clear(c);
     drain("seqwrap", 2000);
     corrupt_every = C_NONE;
     if (receiver.count_corrected != flits_sent || receiver.count_accepted != flits_sent)
@@ -1830,7 +1830,7 @@ module rxtl_tb;
     np_sent = consumed_hdr[CLS_NP];
     if (np_sent != 4 * hdr_slots(CLS_NP))
       fail($sformatf("%0d reads taken with NP held, expected %0d", np_sent, 4 * hdr_slots(CLS_NP)));
-    pending[CLS_NP].delete();
+    pending.clear(CLS_NP);
     fab_hold[CLS_NP] = 1'b0;
     drain("reads", 2000);
     repeat (64) @(posedge clk);
@@ -1971,7 +1971,7 @@ module rxtl_tb;
       send(mwr(512, 1'b1));
     auto_source = 1'b1;
     wait_fill(3000);
-    pending[CLS_P].delete();
+    pending.clear(CLS_P);
     fab_budget_hdr[CLS_P] = 8;
     fab_budget_lines[CLS_P] = 32;
     t = mwr(512, 1'b1);

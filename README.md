@@ -33,7 +33,7 @@ with its figure.
 
 Figures are from the runs of 2026-12-23 on commit ef6303f (layout; the flit
 check's synthesis and placement gave the same figures again at commit
-29cd852) and commit ac8cd0b (bench), recorded in `runs/`. Placed timing is at SS with 5%
+29cd852) and the bench commit after 29cd852, recorded in `runs/`. Placed timing is at SS with 5%
 OCV, uncertainty, scan flops and clock gates, on ideal clocks.
 
 | Target (specification) | Level | Measured | Status |
@@ -50,8 +50,9 @@ OCV, uncertainty, scan flops and clock gates, on ideal clocks.
 | Outline 5:1 | rxtl | 1,120.8 x 224.1 um | met |
 | SLVT at most 32% of cells | all | 2.7% / 1.1% / 2.3% | met at synthesis |
 | Scan chains 32 / 12 per bank / 8 + 1 | all | 32 x 730, 12 x 1,490, 8 x 418 + 1 x 348 | stitched; bank chains longer than the plan's 540 |
-| Ack/Nak within 8 cycles of beat 0 | flit_check + rxtl | 6 cycles (5 in the partition, 1 at the pin) | by design; bench not yet passing |
-| Input 128 and output 128 bytes per cycle | rxtl | not measured: no bench run passes yet | open |
+| Ack/Nak within 8 cycles of beat 0 | flit_check + rxtl | 6 cycles (5 in the partition, 1 at the pin) | met in the bench |
+| Bench runs | rxtl | 4 of 10 pass (seqwrap, tlpformat, credits, ahb) | open, see `signoff/pending` |
+| Input 128 and output 128 bytes per cycle | rxtl | in 128.00; out 126.22 (256/512 mix), 128.00 (128-byte posted) | open (mix below 128) |
 | Setup 22 ps, hold 8 ps, OCV 5%, port budgets | all | in the SDC; the early sign-off check passes (PARTIAL) at every level | whole timing open |
 | Placed netlist equal to the RTL | all | proved at every level (scan held off) | met |
 | Scan shift through every chain | all | 89 chains shift at 100 MHz | met |
