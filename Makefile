@@ -34,11 +34,13 @@ SDC_rxtl       := $(sort $(wildcard constraints/rxtl*.sdc))
 # $(call content_stamp,FILES,SETTINGS) writes the hash of each file and the
 # settings to the target, and touches it only when that text changes. A
 # stage that depends on its stamp is then redone on a change of content,
-# never on a date alone.
+# never on a date alone. Checks that run side by side evaluate one stamp
+# at once, so each writes its own temporary file and the move is atomic.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$.new; \
+	{ echo '$(2)'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE
