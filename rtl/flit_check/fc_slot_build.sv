@@ -198,10 +198,22 @@ module fc_slot_build (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      beat_take_class[2 * k +: 2] <= start_class[k];
       beat_take_bank[2 * k +: 2]  <= start_stored[k] ? start_bank[k] : 2'd0;
       beat_take_lines[3 * k +: 3] <= start_stored[k] ? start_lines[k] : 3'd0;
-      beat_take_dcred[9 * k +: 9] <= start_dcred[k];
+    end
+  end
+
+  // Class and credits read zero without a start, because the parse fields
+  // of an unused position stay unknown until the first beat.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_take_class <= '0;
+      beat_take_dcred <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        beat_take_class[2 * k +: 2] <= start_valid[k] ? start_class[k] : 2'd0;
+        beat_take_dcred[9 * k +: 9] <= start_valid[k] ? start_dcred[k] : 9'd0;
+      end
     end
   end
 

@@ -261,38 +261,58 @@ module qb_class_queue
   // --------------------------------------------------------------------------
   // Summary of head and successor
   // --------------------------------------------------------------------------
-  logic [9:0] head_stamp;
-  logic [9:0] next_stamp;
+  // The fields of an entry that is not valid read zero, because its slot may
+  // not have been written since reset.
+  logic [1:0]           entry_valid;
+  logic [SIDE_BITS-1:0] head_view;
+  logic [SIDE_BITS-1:0] next_view;
+  logic [9:0]           head_stamp;
+  logic [9:0]           next_stamp;
+
+  assign entry_valid = {committed_q >= COUNT_BITS'(2), committed_q != '0};
+  assign head_view   = head_side & {SIDE_BITS{entry_valid[0]}};
+  assign next_view   = next_side & {SIDE_BITS{entry_valid[1]}};
 
   if (KEEP_STAMP) begin : g_stamp
-    assign head_stamp = head_side[19:10];
-    assign next_stamp = next_side[19:10];
+    assign head_stamp = head_view[19:10];
+    assign next_stamp = next_view[19:10];
   end else begin : g_seq_stamp
-    assign head_stamp = head_side[9:0];
-    assign next_stamp = next_side[9:0];
+    assign head_stamp = head_view[9:0];
+    assign next_stamp = next_view[9:0];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sum_valid_q <= 2'b00;
     end else begin
-      sum_valid_q <= {committed_q >= COUNT_BITS'(2), committed_q != '0};
+      sum_valid_q <= entry_valid;
     end
   end
 
   if (KEEP_RO) begin : g_sum_ro
     always_ff @(posedge clk) begin
-      sum_ro_q <= {next_side[RO_BIT], head_side[RO_BIT]};
+      if (!reset_n) begin
+        sum_ro_q <= 2'b00;
+      end else begin
+        sum_ro_q <= {next_view[RO_BIT], head_view[RO_BIT]};
+      end
     end
   end else begin : g_sum_no_ro
     assign sum_ro_q = 2'b00;
   end
 
   always_ff @(posedge clk) begin
-    sum_discard_q <= {next_side[DISCARD_BIT], head_side[DISCARD_BIT]};
-    sum_seq_q     <= {next_side[9:0], head_side[9:0]};
-    sum_stamp_q   <= {next_stamp, head_stamp};
-    sum_lines_q   <= {next_side[LINES_LSB +: 3], head_side[LINES_LSB +: 3]};
+    if (!reset_n) begin
+      sum_discard_q <= '0;
+      sum_seq_q     <= '0;
+      sum_stamp_q   <= '0;
+      sum_lines_q   <= '0;
+    end else begin
+      sum_discard_q <= {next_view[DISCARD_BIT], head_view[DISCARD_BIT]};
+      sum_seq_q     <= {next_view[9:0], head_view[9:0]};
+      sum_stamp_q   <= {next_stamp, head_stamp};
+      sum_lines_q   <= {next_view[LINES_LSB +: 3], head_view[LINES_LSB +: 3]};
+    end
   end
 
   // --------------------------------------------------------------------------
