@@ -127,6 +127,53 @@ Scan uses ``scan_en``, ``test_mode`` and the chains of ``scan_in`` and
 period of the specification with ``scan_en`` and ``test_mode`` high. No chain
 mixes clocks. The longest chain holds about 540 flops (planned).
 
+Timing and IR drop across the levels
+====================================
+
+Sign-off judges each level alone, and at the top each partition is seen
+through its timing view. Two checks of the project join the levels.
+
+``make flat-timing`` reads the final netlists of all three levels into one
+sta session for each mode and corner, and annotates ``u_flit_check`` and
+``u_bank0`` to ``u_bank3`` each with its own level's SPEF. The top's functional
+and shift constraints are read as they stand, with clocks propagated through
+the built trees. Setup is judged at SS, and hold at SS and FF. The SRAM macros
+get the same 10% derate as in the partitions' constraints, because the top's
+constraints name no macro. Hold inside a partition can read a few picoseconds
+worse flat than alone, so a partition closed with no hold margin may fail
+here.
+
+``make ir-sum`` reads the ``drop/VDD`` and ``drop/VSS`` items of each level's
+sign-off report, and adds the worst partition's static drop to the top's on
+the same rail. The sum is held to the specification's 2.5% per rail. Each
+level's own share (1.7% for the top, 0.8% for a partition) is judged by
+sign-off, and the check takes that verdict from the report.
+
+Both print the figures below and exit non-zero on a miss, on a missing input
+and on a line they cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Figure
+     - Meaning
+   * - ``flat_setup_wns_MODE_slow_ps``, ``flat_setup_tns_MODE_slow_ps``
+     - worst and total negative setup slack at SS
+   * - ``flat_hold_wns_MODE_CORNER_ps``
+     - worst hold slack at SS and FF
+   * - ``flat_boundary_CHECK_wns_MODE_CORNER_ps``
+     - worst slack of a path through a partition pin (the ``PATH`` lines list
+       the five worst)
+   * - ``ir_LEVEL_RAIL_pct``
+     - a level's static drop, as its report gives it
+   * - ``ir_sum_RAIL_pct``, ``ir_sum_RAIL_mv``
+     - the top's drop plus the worst partition's
+
+Until the levels are routed, ``make flat-timing FLAT_PARASITICS=none`` times
+the placed netlists on ideal clocks without SPEF. Every session then prints a
+``NOTE`` line saying so, and its figures are not sign-off figures.
+
 Metal-only respin
 =================
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : project checks on netlists, SLVT share and cell models
+# checks.mk : project checks on netlists, levels and cell models
 # ============================================================================
 # Included by the Makefile after the synthesis and layout rules, and ahead
 # of the simulation and equivalence checks in tools/. Every check prints its
@@ -36,9 +36,104 @@ $(CHECKS):
 check-slvt-bad: | $(CHECKS)
 
 # ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+# Every level's final netlist and SPEF, each partition instance annotated by
+# its own path, in one sta session for each mode and corner. The SPEF is the
+# one that the views step extracts from the routed level. FLAT_PARASITICS =
+# none times the placed netlists without SPEF, until the levels are routed.
+STA              ?= sta
+FLAT_OUT         ?= $(CHECKS)/flat
+FLAT_PARASITICS  ?= spef
+FLAT_MODES       ?= func shift
+FLAT_CORNERS     ?= slow fast
+FLAT_PATHS       ?= 5
+FLAT_STAGE       := $(if $(filter none,$(FLAT_PARASITICS)),4_place,6_final)
+FLAT_SDC_func    ?= constraints/rxtl.func.sdc
+FLAT_SDC_shift   ?= constraints/rxtl.shift.sdc
+
+$(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(BUILD)/$(level)/$(FLAT_STAGE).v))
+$(foreach level,$(LEVELS),$(foreach corner,slow fast, \
+  $(eval FLAT_SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/views/$(level)_$(corner).spef)))
+
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)-,$(FLAT_CORNERS)))
+FLAT_NETLISTS  = $(foreach level,$(LEVELS),$(level) $(FLAT_NETLIST_$(level)))
+flat_spefs     = $(if $(filter none,$(FLAT_PARASITICS)),,$(foreach level,$(LEVELS),$(level) $(FLAT_SPEF_$(level)_$(1))))
+
+.PHONY: flat-timing flat-timing-bad $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+# Each session leaves its log and exit code. The summary prints their lines
+# and fails if any session failed or gave no verdict.
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  log=$(FLAT_OUT)/$$session.log; \
+	  grep -E '^(NOTE|FIGURE|WORST|PATH|PASS|FAIL) ' $$log; \
+	  if ! grep -q '^PASS flat ' $$log || [ "`cat $(FLAT_OUT)/$$session.rc`" != 0 ]; then \
+	    grep -q '^FAIL flat ' $$log || echo "FAIL flat $$session: no verdict, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: | $(FLAT_OUT)
+	@echo "flat timing $*"
+	@FLAT_TOP=rxtl FLAT_MODE=$(firstword $(subst -, ,$*)) FLAT_CORNER=$(lastword $(subst -, ,$*)) \
+	  FLAT_SDC=$(FLAT_SDC_$(firstword $(subst -, ,$*))) FLAT_PATHS=$(FLAT_PATHS) \
+	  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$(call flat_spefs,$(lastword $(subst -, ,$*)))" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(STA) -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	  > $(FLAT_OUT)/$*.log 2>&1; echo $$? > $(FLAT_OUT)/$*.rc
+
+$(FLAT_OUT):
+	@mkdir -p $@
+
+# The bad case is a small hierarchy whose bank SPEF holds a slow input wire,
+# so the crossing from the flit check into u_bank0 misses setup.
+FLAT_CASE := tests/cases/flat_timing
+
+flat-timing-bad: | $(CHECKS)
+	@if $(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS)/flat_bad FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_SDC_func=$(FLAT_CASE)/rxtl.sdc \
+	    $(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(FLAT_CASE)/$(level).v FLAT_SPEF_$(level)_slow=$(FLAT_CASE)/$(level).spef) \
+	    > $(CHECKS)/flat_bad.log 2>&1; then \
+	  cat $(CHECKS)/flat_bad.log; echo "flat-timing-bad: the bad case passed"; exit 1; \
+	fi; \
+	grep -E '^(PATH +setup|FAIL flat)' $(CHECKS)/flat_bad.log && \
+	grep -Eq '^PATH +setup .* u_flit_check/.* -> u_bank0/' $(CHECKS)/flat_bad.log && \
+	echo "flat-timing-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# IR drop over the levels
+# ----------------------------------------------------------------------------
+# The drops are read from each level's sign-off report, by default the one
+# that make signoff writes. A run with --only that leaves out ir empties its
+# folder, so such a run needs its own --out. The rail limit is the
+# specification's static drop per rail.
+IR_RAIL_LIMIT ?= 2.5
+$(foreach level,$(LEVELS),$(eval IR_REPORT_$(level) ?= $(BUILD)/signoff-run/$(level)/report.json))
+
+.PHONY: ir-sum ir-sum-bad
+ir-sum:
+	@$(PYTHON) scripts/ir_sum.py --limit $(IR_RAIL_LIMIT) --top rxtl=$(IR_REPORT_rxtl) \
+	  $(foreach level,$(PARTITIONS),--partition $(level)=$(IR_REPORT_$(level)))
+
+# The bad case is hand-written in the reports' format: a queue bank over its
+# share on VSS, which takes the sum over the rail limit.
+IR_CASE := tests/cases/ir_sum
+
+ir-sum-bad: | $(CHECKS)
+	@if $(MAKE) --no-print-directory ir-sum $(foreach level,$(LEVELS),IR_REPORT_$(level)=$(IR_CASE)/$(level).json) \
+	    > $(CHECKS)/ir_sum_bad.log 2>&1; then \
+	  cat $(CHECKS)/ir_sum_bad.log; echo "ir-sum-bad: the bad case passed"; exit 1; \
+	fi; \
+	grep '^FAIL ir_sum: .*VSS 2.580% (rxtl and queue_bank) over 2.5%' $(CHECKS)/ir_sum_bad.log && \
+	echo "ir-sum-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All netlist checks, and their bad cases
 # ----------------------------------------------------------------------------
 .PHONY: check-netlists check-bad-cases
 check-netlists: check-slvt check-xprop check-equiv check-scan
 
-check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad
+check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad flat-timing-bad ir-sum-bad
