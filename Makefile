@@ -179,7 +179,7 @@ ci-floorplan: ci-layout
 
 # A check that fails passes CI only when signoff/pending lists its target,
 # with its figure, under a key without a colon.
-NETLIST_CHECKS := slvt xprop equiv scan
+NETLIST_CHECKS := slvt xprop equiv scan spares
 
 ci-netlists: ci-layout
 	@for check in $(NETLIST_CHECKS); do \

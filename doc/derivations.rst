@@ -266,3 +266,97 @@ that, which gives 0.8% to 1.7%, inside the top's share. The same estimate put
 a partition's own drop at 0.2% to 0.9%, so the partition grid must keep to the
 denser end of its M5 and M6 straps to stay inside 0.8% (planned). Static IR
 analysis at every level with the bump sources checks both shares.
+
+Spare cells
+===========
+
+Cluster
+-------
+
+Spares are placed as clusters of one cell of each type in one row, with a
+tie-low cell that holds every gate input and the flop's D. The types cover
+respin change 2 (sticky flag): a scan flop for the flag, and AND, OR, NAND,
+NOR, an inverter and AO22 as the mux. The cluster is listed below.
+
+=====  ===================  =====  ==============
+Type   Cell                 Sites  Area (um²)
+=====  ===================  =====  ==============
+inv    INVx1                3      0.044
+nand2  NAND2x1              6      0.087
+nor2   NOR2x1               6      0.087
+and2   AND2x2               6      0.087
+tie    TIELOx1              3      0.044
+flop   SDFHx1               25     0.365
+or2    OR2x2                6      0.087
+ao22   AO22x1               9      0.131
+Total                       64     0.933
+=====  ===================  =====  ==============
+
+The flop is SDFHx1 of RVT, the flow's scan flop. Its CLK is on the ungated
+``clk`` net, so it lands on an existing leaf when the tree is built, and its
+SE on ``scan_en``. Scan stitching takes it into the chain of its stripe by
+location. Gates, tie cells and tie nets are dont_touch. The flop is not,
+because a dont_touch sink stops the tree builder. Gate outputs stay open.
+Signal routing starts at M2, so every tie connection climbs through V1 and
+a respin can cut it and reconnect the input without touching M1 or the base
+layers.
+
+Grid and pitch
+--------------
+
+Clusters are created after the first global placement, in free row space
+between the taps, and are then fixed, so the rest of the design legalizes
+around them and the spare map holds for every later stage. A level with
+cell area A at that point gets
+
+    N = s A / ((1 - s) a),  s = 2.75%, a = 0.933 um²
+
+clusters. Repair, the clock tree and hold buffers add area afterwards, so s
+is set above the middle of the 2 to 3% target. Cell area counts standard
+cells only, without macros, partitions, taps and fill.
+
+The cluster centres sit at the middles of an even grid of cells over the
+core. Grid points more than half a pitch from every row (over a macro or a
+partition) are dropped. Of the grids with cells between 2:3 and 3:2, the one
+whose count of kept points is nearest N is taken. On an even grid a site is
+at most half a cell diagonal, p/√2 for pitch p, from the nearest point. The
+cluster reaches 1.73 um to either side of its point, and legalizing into a
+free run may shift it by about 2 um more, so
+
+    p/√2 + 1.73 + 2 ≤ 25 um,  p ≤ 30 um,
+
+and the pitch is capped at 28 um. In the partitions the share binds and the
+pitch is a third of that. At the top, with 2,300 um² of own cells spread
+along the north band and above the flit check, the cap binds. The outcome on
+the placed levels is given below (check of the placed database).
+
+==========  ==========  ======  =======  ==============  ========  =========  ======  ========
+Level       Cells (1)   Wanted  Grid     Pitch (um)      Clusters  Share (1)  Share   Reach
+                                                                              placed  (2)
+==========  ==========  ======  =======  ==============  ========  =========  ======  ========
+Bank        10,102 um²  306.1   22 x 19  8.57 x 10.60    306       2.75%      2.53%   19.2 um
+Flit check  16,802 um²  509.2   34 x 15  8.87 x 5.98     510       2.75%      2.54%   6.7 um
+Top         2,327 um²   70.5    40 x 8   27.97 x 27.88   88        3.41%      2.33%   20.8 um
+==========  ==========  ======  =======  ==============  ========  =========  ======  ========
+
+(1) At insertion, after the first global placement.
+
+(2) Largest distance from a row site to the nearest spare, over all types.
+
+The distance is taken from a row site's centre to the centre of the nearest
+spare of each type. In the bank the largest lies in the 2.6 um column between
+the header regfiles. At the top the share falls from
+3.41% to 2.33% during placement as the tie cells of the partition inputs and
+the repair buffers are added, and it keeps falling while the top's timing is
+repaired. It reaches 2% once the top's own cells grow by a further 16%.
+
+Spare map
+---------
+
+``make spare-map`` writes the spare map (``spare_map.csv`` in this folder)
+from the placed DEF of each level: instance, type, cell, lower-left corner
+and orientation in the level's own coordinates. The four banks share one
+map. ``u_bank0`` and ``u_bank1`` are mirrored (MY) in the top, so their
+spares' x positions are mirrored about the bank's width there. The check
+``make check-spares-LEVEL`` measures the share, the largest distance per type
+and the ties of every spare on the placed database.

@@ -19,9 +19,12 @@ set_routing_layers -clock $clock_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
-# First placement and scan chains
+# First placement, spares and scan chains
 # ------------------------------------------------------------------------------
+# Spares go in before the chains are stitched, so that their flops join the
+# chains and the clock leaves.
 global_placement -skip_io -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ------------------------------------------------------------------------------

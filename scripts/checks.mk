@@ -131,9 +131,38 @@ ir-sum-bad: | $(CHECKS)
 	echo "ir-sum-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Share, reach and ties of the spares in a placed level, and the committed
+# map of every spare. The bad case has no spares in its east half, almost no
+# other cells, one untied input and a flop on a gated clock with SE open, and
+# must fail on each.
+SPARES_CHECK = LEVEL=$(1) CHECK_DB=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
+               $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-bad spare-map $(addprefix check-spares-,$(LEVELS))
+check-spares: $(addprefix check-spares-,$(SELECTED))
+
+$(addprefix check-spares-,$(LEVELS)): check-spares-%: $(BUILD)/%/4_place.odb
+	@set -o pipefail; $(call SPARES_CHECK,$*,$<) 2>&1 | grep -E '^(FIGURE|PASS|FAIL|check_spares|Error)'
+
+check-spares-bad: | $(CHECKS)
+	@if $(call SPARES_CHECK,queue_bank,tests/cases/spares_bad.def) > $(CHECKS)/spares_bad.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/spares_bad.log; echo "check-spares-bad: the bad case passed"; exit 1; \
+	fi; \
+	grep -E '^FAIL' $(CHECKS)/spares_bad.log; \
+	for item in spare_area spare_reach spare_ties spare_clock spare_scan; do \
+	  grep -q "^FAIL $$item " $(CHECKS)/spares_bad.log || { echo "check-spares-bad: no failure on $$item"; exit 1; }; \
+	done; \
+	echo "check-spares-bad: failed as expected"
+
+spare-map: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.def)
+	@$(PYTHON) scripts/spare_map.py $^ -o doc/spare_map.csv
+
+# ----------------------------------------------------------------------------
 # All netlist checks, and their bad cases
 # ----------------------------------------------------------------------------
 .PHONY: check-netlists check-bad-cases
 check-netlists: check-slvt check-xprop check-equiv check-scan
 
-check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad flat-timing-bad ir-sum-bad
+check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad check-spares-bad flat-timing-bad ir-sum-bad
