@@ -113,30 +113,43 @@ Credits per class
 =================
 
 The grant rule of the specification raises the header limit by one and the
-data limit by 8 in the same cycle as long as both fit. From reset both grow
-together until ceil(D/8) + min(H, D) reaches the free lines of the class, with
-D = 8H, so H settles at half the line region. The header region never binds.
+data limit by 8 in the same cycle as long as both fit. From reset the posted
+and completion limits grow together with D = 8H until the charged lines,
+ceil(D/8) + min(H, D) = 2H, reach the free lines of the class, so H settles
+at half the line region. The non-posted data credits are held to 8, so the NP headers grow
+until the header region binds at 32 and charge 1 + 8 = 9 of the 16 lines.
+The steady state with nothing consumed is given in the table below.
 
 =======  ============  ===========  =============  ============  ======================
-Class    Line region   Header       Initial        Initial       Lines charged
-                       region       headers        data          (D/8 + min(H, D))
+Class    Line region   Header       Headers        Data          Lines charged
+                       region                                    (D/8 + min(H, D))
 =======  ============  ===========  =============  ============  ======================
 P        64            48           32             256 (4 KB)    64
-NP       16            32           8              64 (1 KB)     16
+NP       16            32           32             8 (128 B)     9
 Cpl      48            48           24             192 (3 KB)    48
+Total                               88
 =======  ============  ===========  =============  ============  ======================
 
-The limits settle one step per cycle from E4, so after 32 cycles plus the
-credit unit's pipeline (planned). Outstanding credits never exceed 48 headers
-(the largest header region) and 512 data credits (8 per line of the largest
-line region).
+The first limits rise at E6 and every class takes one step per cycle, so the
+completion limits settle at E29 and the posted and non-posted limits at E37,
+as the top-level simulation shows. Outstanding credits never exceed 48
+headers (the largest header region) and 512 data credits (8 per line of the
+largest line region).
 
 The bound holds against the worst use of the credits because only a TLP with
 data takes lines, and a TLP with d data credits takes ceil(d/8) lines, at most
 d/8 + 1. Summed over the TLPs with data, at most min(H, D) of them, this gives
-D/8 + min(H, D). Note that with this grant order the NP class stops at 8
-headers, because its 64 data credits already charge 8 lines of the 16. A
-stream of reads alone therefore has 8 requests outstanding, not 32.
+D/8 + min(H, D). Without the NP cap the grant order would stop the NP class at
+8 headers, because 64 data credits already charge 8 lines of the 16. With it
+a stream of reads alone has the full 32 requests outstanding (finding R5 of
+the design review).
+
+Every outstanding TLP is charged against the fullest bank, because the link
+partner can place it in any bank by sending TLPs of other classes first. A
+class that is not popped therefore fills one bank and stops one entry short
+in the others. Reads stored round robin from bank 0 with the fabric holding
+NP credits stop at 32 + 3 x 31 = 125. One more read credit would let the
+partner overflow bank 0 with three posted writes sent ahead of the read.
 
 Beat queue depth
 ================
@@ -152,13 +165,13 @@ floor((T - 1)/4) extra slots, and the depth needed is
 
 The burst is bounded by the header credits outstanding over the three classes,
 including the completions that the transmit layer has reserved. With the
-initial credits above T = 32 + 8 + 24 = 64, which needs 16 beats. The bound is
-reached without NOP padding too, by 3-DW reads and completions and 4-DW posted
-writes packed in a suitable order. The planned depth of 8 beats covers T up to
-32.
+steady-state credits above T = 32 + 32 + 24 = 88, which needs 22 beats. The
+bound is reached without NOP padding too, by 3-DW reads and completions and
+4-DW posted writes packed in a suitable order. The planned depth of 8 beats
+covers T up to 32.
 
-Open point: the planned depth of 8 beats covers only half of the credits that
-the grant rule advertises. Either the queue is 16 beats deep, or the credit
+Open point: the planned depth of 8 beats covers about a third of the credits
+that the grant rule advertises. Either the queue is 22 beats deep, or the credit
 unit holds the sum of outstanding header credits over the classes at 32
 (planned). The assertion on the queue reports the overflow until one of the
 two is built. The link is slower than the beat rate by a factor of 1.05, so at
@@ -229,9 +242,10 @@ bank sees it. Both are 10 bits wide in hardware, and the compare uses
 
 A blocked entry (C < S) has S - C posted TLPs stored ahead of it and not yet
 issued. Each of these holds a posted header slot from its split to its pop, so
-there are at most 4 x 48 = 192, plus at most two posted TLPs that the top has
-counted and the bank has not yet seen. The compare then gives at least
-1024 - 194, which is 512 or more, so the entry stays blocked.
+there are at most 4 x 48 = 192, plus at most three posted TLPs that the top has
+counted and the bank has not yet seen (the broadcast count is taken before the
+decision of its own edge). The compare then gives at least 1024 - 195, which is
+512 or more, so the entry stays blocked.
 
 An entry is ordered once C >= S. When it commits, C <= S, because a posted TLP
 stored after it commits no earlier and so cannot have issued. The pointer then
@@ -244,6 +258,52 @@ both sides.
 The same bounds make the top's own compare of a head safe, and they make the
 match of a head's ``class_seq`` with its class's issued count unique, because
 the queued TLPs of a class span at most 192 numbers.
+
+Issue pipeline
+==============
+
+The head and pop buses of the outer banks run about 450 um along the north
+band to the issue decision in the centre. A buffered wire of that length
+takes roughly 300 ps at SS, and the head outputs of a bank leave about 200 ps
+after its clock edge, so a cycle of 930 ps (952 ps less the setup
+uncertainty) holds one such crossing with a compare, but not a crossing and
+the decision. The issue unit therefore has three register stages, each with
+at most one crossing, as the table below lists.
+
+==================  ============================  ====================================
+Stage               Registers                     Crossing in the cycle before it
+==================  ============================  ====================================
+Summary             compares per entry, by banks  head bus, or count copies
+Next TLP            two records per class         summary to centre
+Decision            pop, issue record, counts     none
+==================  ============================  ====================================
+
+A pop registered at edge t shows in the bank summary at t+3, in the top's
+summary at t+4 and in the next-TLP records at t+5. The successor of a popped
+head is eligible at once, and the entry after it from t+5, within the 7
+cycles allowed.
+
+The count copies are loaded from the count registers, so they leave out the
+decision of the edge at which they load, and the summary compares are one
+more edge old when the records are formed. The records therefore need the
+count plus the classes issued at the last two edges, plus k for the decision
+in progress, which is 0 to 3. A popped entry whose pop is still in flight has
+a number 1 to 5 below the count of its class, so with offsets of at most 3 it
+can never match again, and matching by number picks the right entry without
+a count of pops in flight.
+
+One start per cycle holds because a bank and class needs a refresh only for
+its third pop in flight. Stored TLPs go round the four banks, so a stream of
+one class pops each bank every fourth start and its pops n and n+2 are eight
+starts apart, more than the 5 cycles of the refresh. Only a class whose TLPs
+all sit in one bank while the other classes wait is held to 2 starts in 5
+cycles.
+
+After placement at SS (estimated wires, ideal clock) the worst path of the
+issue unit has 55 ps of slack. It runs from the fabric credit counters
+through the decision to a pop class register placed towards a bank. The
+decision itself has 107 ps, the next-TLP records 158 ps and the summary
+compares 58 ps.
 
 Bump pitch and IR split
 =======================

@@ -116,8 +116,9 @@ the test or run planned for it.
      - Respin change 1 needs the RO bits, which the base removes as unused, and
        a spare gate 25 um away costs more than the path has.
      - high
-     - RO registered in the base and counted in CNT_RO_HELD. One kept AO21 per
-       bank with a kept tie-low input, re-tied high in the respin.
+     - RO registered in the base and counted in CNT_RO_HELD. One kept AO21 on
+       the completion record of the issue decision, with a kept tie-low input
+       that the respin re-ties high.
      - Equivalence of the respin to the changed RTL, sign-off of the respin,
        base layers unchanged (planned).
    * - R12
@@ -282,3 +283,15 @@ the test or run planned for it.
        refills the successor.
      - Pops to one bank and class in consecutive cycles while headers commit
        to that class (planned). Issue pipeline model (planned).
+   * - R32
+     - The one-cycle issue decision gathers the heads of banks at both ends of
+       the strip and pops them in the same cycle. Placed at SS, the top
+       missed by 846 ps on that path.
+     - high
+     - Three stages: each bank's summary is compared with copies of the
+       class counts beside the bank, two next-TLP records per class are
+       registered at the centre, and the decision runs over three records.
+       Pop to the next eligible header of a bank and class is 5 cycles (at
+       most 7).
+     - Issue pipeline model with the added stage, the workload run (128 bytes
+       per cycle out) and placement of the top.

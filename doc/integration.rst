@@ -189,7 +189,7 @@ changes are listed below.
      - Base revision
      - Respin
    * - 1
-     - Each bank's completion head has a kept AO21 forming
+     - The completion record of the issue decision has a kept AO21 forming
        ``posted_ok = stamp_ok | (ro & pass_enable)``, with ``pass_enable`` on a
        kept tie-low cell.
      - The input is moved to a kept tie-high cell, so a completion with RO set

@@ -167,8 +167,10 @@ credits.
 Flow-control outputs
 --------------------
 
-The ``txl_fc_`` limits are 0 from reset until E4 and then rise to the initial
-limits given in the derivations, one step per class and cycle. Each limit
+The ``txl_fc_`` limits are 0 from reset and first rise at E6 of the release
+sequence. They then grow one step per class and cycle to the steady-state
+limits given in the derivations. A link partner that sends as soon as it sees
+a credit has its first TLP beat taken at E7 at the earliest. Each limit
 changes by at most one header credit or 8 data credits per cycle.
 
 AHB transfers
@@ -238,7 +240,7 @@ Ports                     While in reset                                       F
 ========================  ===================================================  =============================================
 ``mac_``                  ignored (not counted, no framing error)              at E4
 ``fab_crd_``              ignored, the credit is lost                          at E4
-``txl_`` outputs          valids 0, credit limits 0                            first decision after E4
+``txl_`` outputs          valids 0, credit limits 0                            first decision after E4, limits from E6
 ``fab_tlp_`` outputs      valids 0                                             after the first TLP commits
 ``ahb_``                  no transfer taken, ``ahb_hreadyout`` = 1,            in the first ``hclk`` cycle after ``hresetn``
                           ``ahb_hresp`` = 0, ``ahb_hrdata`` = 0,               rises
@@ -276,7 +278,7 @@ Pop of a discard head                                           entry and lines 
 Commit of a header and the refresh read of the same slot        the refresh returns the new header (bypass)
 Payload read and write of one group in one cycle                the read is served, the write waits in the skid
 Fabric credit return and TLP start of one class in one cycle    both apply (count + return - start)
-Split (take) or pop and a flow-control grant of one class       all apply, the checks use the start-of-cycle values and the bound holds
+Split (take) or pop and a flow-control grant of one class       all apply, and older counts only make the checks stricter
 Header and data grant of one class in one cycle                 both apply, the data check uses the header count after the header grant
 Eligible heads of several classes                               round robin among the classes
 A head ordered by the bank's mark and not by the top's compare  eligible, either suffices

@@ -94,6 +94,7 @@ E1      second synchronizer flop releases
 E2      distribution registers release
 E3      partition input registers and the top's own reset register release
 E4      first edge at which ``mac_`` beats and ``fab_crd_`` returns are taken
+E6      first flow-control credit limits raised on ``txl_fc_``
 ======  ====================================================================
 
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite defines. The
@@ -101,9 +102,10 @@ register file uses it with at most one register stage and accepts a transfer in
 the first ``hclk`` cycle after it rises.
 
 The minimum low times are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk`` cycles
-for ``hresetn``. The ``rst_n`` time covers the four edges by which assertion
-reaches every flop and holds every flop in reset for at least 12 edges, which
-also clears the ``clk`` half of every handshake to ``hclk``. The ``hresetn``
+for ``hresetn``. Assertion passes the same four register stages as release,
+so every ``clk`` flop is held in reset for as many edges as ``rst_n`` is
+sampled low, 15 or more for a pulse of the minimum length. This also clears
+the ``clk`` half of every handshake to ``hclk``. The ``hresetn``
 time covers the register stage and the two-flop synchronizers on the ``hclk``
 side.
 
@@ -446,8 +448,9 @@ Ordered pointer
 
 For NP and Cpl, each bank keeps an ordered pointer per class. The entry at the
 pointer is compared with ``pop_posted_count``, the top's count of issued posted
-TLPs. When ((count - stamp) mod 1024) < 512 the entry is marked ordered and the
-pointer advances, at most one entry per cycle. Stamps do not decrease along a
+TLPs before the decision that is registered with the same pop. When
+((count - stamp) mod 1024) < 512 the entry is marked ordered and the pointer
+advances, at most one entry per cycle. Stamps do not decrease along a
 class queue, so the ordered entries are always a prefix of the queue. The mark
 is kept for every queued entry, so a later wrap of the count never blocks an
 ordered entry again. The derivations show that the window of 512 separates
@@ -473,9 +476,25 @@ t        pop register in the top
 t+1      bank input register
 t+2      header RAM read; ``head_*`` shows the old successor as head
 t+3      bank summary register holds the refreshed successor
-t+4      top summary register
-t+5      ``fab_tlp_`` shows the header and the first line
+t+4      summary register in the top
+t+5      next-TLP record of each class; ``fab_tlp_`` shows the header
+         and the first line
 =======  ===============================================================
+
+The summary registers take the head buses together with the compares of
+each sequence number and stamp with the issued counts plus 0 to 3. The counts
+are each bank's own copies, taken from the count registers one edge late, so
+that neither the head buses nor the copies carry logic of the decision across
+the strip. The summary registers sit by the banks' pins at both ends of the
+strip. In the next cycle the entries of each class are merged at the centre
+into two records of the next TLP of that class, one for the count before the
+decision of that cycle and one for the count after it. The decision picks
+between them, so it runs over three registered records beside it.
+
+Entries are matched by sequence number, not by position. An entry whose pop
+has not yet reached the summary no longer matches, because its number is
+below the class count. With two pops of one bank and class in flight neither
+entry matches, and that class waits for the refresh.
 
 Pops to one bank in consecutive cycles, of the same or different classes, are
 served. A pop of a discard head frees its entry and lines and sends nothing.
@@ -513,9 +532,10 @@ is popped in its turn under the same order rules, needs no credit and sends
 nothing, but holds the data bus for its lines and advances the issue counts of
 its class (and the posted issued count, if posted).
 
-For respin change 1, each bank's Cpl head has ``posted_ok = stamp_ok | (ro &
-pass_enable)`` built from one kept AO21. In the base revision ``pass_enable``
-comes from a kept tie-low cell, so completions keep strict order.
+For respin change 1, the record of the next completion has ``posted_ok =
+stamp_ok | (ro & pass_enable)`` built from one kept AO21 in the decision. In
+the base revision ``pass_enable`` comes from a kept tie-low cell, so
+completions keep strict order.
 
 Credits
 =======
@@ -544,10 +564,21 @@ Per class and cycle, one header credit is granted when H + 1 <= min over banks
 of free headers and ceil(D/8) + min(H + 1, D) <= min over banks of free lines.
 In the same cycle 8 data credits (one line) are granted when
 ceil((D + 8)/8) + min(H', D + 8) <= min over banks of free lines, where H' is H
-after this cycle's header grant. The checks use the free space and received
-counts at the start of the cycle. A take or a pop in the same cycle as a grant
-is applied with it, and neither can break the bound. The limits reached after
-reset are derived in the derivations.
+after this cycle's header grant. For NP the data credits outstanding are also
+held to 8 (one line), so that a stream of reads reaches the full NPH
+allocation of 32. The checks are made from registered counts that may be a few
+cycles old. A take or a pop in the same cycle as a grant is applied with it,
+and neither can break the bound, because a take is subtracted from the free
+space no later than its credits from H and D, and a late pop only makes the
+checks stricter. The limits reached after reset are derived in the
+derivations.
+
+The bank of a TLP follows the count of stored TLPs of every class, so the link
+partner can steer any outstanding TLP to any bank by sending TLPs of other
+classes first. The bound therefore uses the smallest free space over the four
+banks, and a class that is not popped stops when its fullest bank is full. A
+stream of header-only reads with the fabric holding NP credits is stored as 32
+in the bank that takes the first read and 31 in each other bank, 125 in all.
 
 Completion credits follow the same rule. The link is advertised infinite
 completion credits, and the transmit layer uses ``txl_fc_cplh`` and
@@ -584,7 +615,7 @@ The fixed latencies are listed below, counted in ``clk`` cycles.
      - 12 edges after the flit check's beat register, at every bank; it
        covers the write skid's worst wait of 6 cycles
    * - Pop register to the next header of that bank and class being eligible
-     - 1 for the successor, and the entry after it from edge t+4, against the
+     - 1 for the successor, and the entry after it from edge t+5, against the
        7 that the requirement allows
    * - Pop register to the header on ``fab_tlp_``
      - 5
@@ -718,6 +749,6 @@ implicit numbering is safe only if the MAC never loses a whole flit silently
 (a lost flit must show as a framing error), and that the first payload flit
 of a replay must carry an explicit number. The issue model confirmed that an
 ordered bit kept only for heads, or a discard pop that is not counted in its
-class, hangs the port, and that the refresh must take a header written to
+class, breaks the port, and that the refresh must take a header written to
 the same slot in the same cycle. The models' own notes give sizes, run times
 and what each leaves out.

@@ -67,17 +67,26 @@ issue_bypass_EXPECT     := no header for an issued TLP
 issue_discard_MODEL     := issue
 issue_discard_SET       := SCRIPT=1 TOTAL=16 FAULT=3
 issue_discard_DEADLOCK  := stuck
-issue_discard_EXPECT    := liveness property "every committed TLP issues" violated
+issue_discard_EXPECT    := summary entry taken is not the oldest queued TLP
 issue_posted_MODEL      := issue
 issue_posted_SET        := SCRIPT=1 TOTAL=16 FAULT=4
 issue_posted_DEADLOCK   := stuck
 issue_posted_EXPECT     := request or completion passed an older posted request
+issue_stale_MODEL       := issue
+issue_stale_SET         := SCRIPT=1 TOTAL=16 FAULT=5
+issue_stale_DEADLOCK    := stuck
+issue_stale_EXPECT      := summary entry taken is not the oldest queued TLP
+issue_ahead_MODEL       := issue
+issue_ahead_SET         := SCRIPT=1 TOTAL=16 FAULT=6
+issue_ahead_DEADLOCK    := stuck
+issue_ahead_EXPECT      := request or completion passed an older posted request
 
 PASS_RUNS   := replay replay_silent replay_3bit replay_wide issue issue_wrap issue_mix
 BROKEN_RUNS := replay_duplicate issue_ordered
 FAULT_RUNS  := replay_duplicate replay_naksched replay_implicit replay_loss replay_alias \
                replay_window \
-               issue_ordered issue_bypass issue_discard issue_posted
+               issue_ordered issue_bypass issue_discard issue_posted issue_stale \
+               issue_ahead
 
 .SECONDARY:
 

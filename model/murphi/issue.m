@@ -19,8 +19,12 @@ const
 
   -- Fault switch for the broken runs: 0 none, 1 ordered bit for heads only,
   -- 2 no bypass of a same-cycle header write, 3 discard pop not counted in its class,
-  -- 4 no posted order for reads and completions
+  -- 4 no posted order for reads and completions, 5 compares taken without the
+  -- pops since they were made, 6 compares picked by the pops of one edge too many
   FAULT        : 0;
+
+  -- pop register to top summary register, in edges
+  REFRESH      : 5;
 
   P   : 0;
   NP  : 1;
@@ -36,7 +40,8 @@ type
   stamp_t  : 0..STAMP_MOD - 1;
   lines_t  : 0..MAX_LINES;
   entry_t  : 0..1;
-  history_t : 0..3;
+  history_t : 0..REFRESH - 1;
+  pending_t : 0..REFRESH;
 
   -- sideband of a committed TLP (class_seq, posted_stamp, discard, lines)
   tlp_t : record
@@ -79,20 +84,28 @@ type
     postedCount : stamp_t;
   end;
 
+  -- match[k] and stampOk[k] are the compares with the issued counts plus k,
+  -- made when the entry was registered first
+  ahead_t : 0..REFRESH - 2;
+
   summary_t : record
     valid   : boolean;
     id      : id_t;
     ordered : boolean;
+    match   : array [ahead_t] of boolean;
+    stampOk : array [ahead_t] of boolean;
   end;
 
 var
   -- banks
   bank : array [bank_t] of bank_state_t;
 
-  -- issue unit
-  summary    : array [bank_t] of array [class_t] of array [entry_t] of summary_t;
+  -- issue unit: summary registers by the banks, near registers in the centre
+  compared   : array [bank_t] of array [class_t] of array [entry_t] of summary_t;
+  near       : array [bank_t] of array [class_t] of array [entry_t] of summary_t;
   popHistory : array [history_t] of pop_t;   -- [0] is the pop register
   issued     : array [class_t] of stamp_t;
+  issuedCopy : array [class_t] of stamp_t;   -- the banks' copies, one edge behind
   popPosted  : stamp_t;                      -- pop_posted_count register
   credit     : array [class_t] of boolean;   -- room for one TLP and its lines
   busBusy    : 0..MAX_LINES - 1;
@@ -129,9 +142,9 @@ begin
   return (count + STAMP_MOD - stamp) % STAMP_MOD < STAMP_HALF;
 end;
 
-function Pending(b : bank_t; cls : class_t) : 0..4;
+function Pending(b : bank_t; cls : class_t) : pending_t;
 var
-  n : 0..4;
+  n : pending_t;
 begin
   n := 0;
   for h : history_t do
@@ -140,6 +153,36 @@ begin
     end;
   end;
   return n;
+end;
+
+-- Pops of a class since the issued counts that the near registers were
+-- compared with (the copies trail the counts by one edge)
+function Ahead(cls : class_t) : ahead_t;
+var
+  n : ahead_t;
+begin
+  n := 0;
+  for h := 0 to REFRESH - 2 do
+    if popHistory[h].valid & popHistory[h].cls = cls & (h <= REFRESH - 3 | FAULT = 6)
+       & n < REFRESH - 2 & FAULT != 5 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Oldest TLP of a bank and class that the top has not popped
+function Oldest(b : bank_t; cls : class_t; var id : id_t) : boolean;
+begin
+  for j : id_t do
+    if j < committed & j % BANKS = b & !done[j] then
+      if tlp[j].cls = cls then
+        id := j;
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- Script 1 puts three reads into bank 0 ahead of thirteen posted writes (one
@@ -181,24 +224,29 @@ procedure Decide(var pop : pop_t; var popId : id_t);
 var
   found    : boolean;
   cls      : class_t;
-  entry    : 0..4;
   id       : id_t;
+  oldest   : id_t;
   eligible : array [class_t] of boolean;
+  matched  : array [class_t] of boolean;
   choice   : array [class_t] of pop_t;
   choiceId : array [class_t] of id_t;
 begin
+  -- The next TLP of a class is the entry whose sequence number matches the
+  -- class count, whatever its position: an entry whose pop is still in flight
+  -- no longer matches.
   for c : class_t do
     eligible[c] := false;
+    matched[c] := false;
     undefine choice[c];
     undefine choiceId[c];
     for b : bank_t do
-      entry := Pending(b, c);
-      if entry <= 1 then
-        if summary[b][c][entry].valid then
-          id := summary[b][c][entry].id;
-          if tlp[id].seq = issued[c]
-             & (c = P | summary[b][c][entry].ordered | StampOk(issued[P], tlp[id].stamp)
-                | FAULT = 4)
+      for e : entry_t do
+        if near[b][c][e].valid & near[b][c][e].match[Ahead(c)] then
+          id := near[b][c][e].id;
+          assert !matched[c] "two entries match the count of their class";
+          assert Oldest(b, c, oldest) & oldest = id "summary entry taken is not the oldest queued TLP";
+          matched[c] := true;
+          if (c = P | near[b][c][e].ordered | near[b][c][e].stampOk[Ahead(P)] | FAULT = 4)
              & (tlp[id].discard | credit[c])
              & (tlp[id].lines = 0 | busBusy = 0) then
             eligible[c] := true;
@@ -294,6 +342,7 @@ begin
   end;
 end;
 
+-- Bank summary as the top registers it, with the compares of the way in
 function BankSummary(b : bank_t; cls : class_t; e : entry_t) : summary_t;
 var
   s : summary_t;
@@ -304,6 +353,16 @@ begin
     if s.valid then
       s.id := q.side[Wrap(q.head + e, cls)];
       s.ordered := cls != P & q.ordered > e;
+      -- an entry the top has popped holds no record until it shifts out
+      for k : ahead_t do
+        if done[s.id] then
+          s.match[k] := false;
+          s.stampOk[k] := false;
+        else
+          s.match[k] := tlp[s.id].seq = (issuedCopy[cls] + k) % STAMP_MOD;
+          s.stampOk[k] := cls != P & StampOk((issuedCopy[P] + k) % STAMP_MOD, tlp[s.id].stamp);
+        end;
+      end;
     else
       s.ordered := false;
     end;
@@ -421,18 +480,28 @@ begin
     end;
   end;
 
-  -- issue unit registers
+  -- issue unit registers: the summary with its compares, then the near copy
   for b : bank_t do
     for c : class_t do
       for e : entry_t do
-        summary[b][c][e] := sampled[b][c][e];
+        if REFRESH = 5 then
+          near[b][c][e] := compared[b][c][e];
+          compared[b][c][e] := sampled[b][c][e];
+        else
+          near[b][c][e] := sampled[b][c][e];
+        end;
       end;
     end;
   end;
-  for h := 3 to 1 by -1 do
+  for h := REFRESH - 1 to 1 by -1 do
     popHistory[h] := popHistory[h - 1];
   end;
   popHistory[0] := pop;
+
+  -- the broadcast posted count and the banks' copies are the counts before
+  -- this edge's decision
+  popPosted := issued[P];
+  issuedCopy := issued;
 
   if busBusy > 0 then
     busBusy := busBusy - 1;
@@ -462,7 +531,6 @@ begin
     end;
     lastClass := pop.cls;
   end;
-  popPosted := issued[P];
 
   -- fabric credit return
   if creditReturn >= 1 then
@@ -551,9 +619,12 @@ begin
   for b : bank_t do
     for c : class_t do
       for e : entry_t do
-        undefine summary[b][c][e];
-        summary[b][c][e].valid := false;
-        summary[b][c][e].ordered := false;
+        undefine near[b][c][e];
+        near[b][c][e].valid := false;
+        near[b][c][e].ordered := false;
+        undefine compared[b][c][e];
+        compared[b][c][e].valid := false;
+        compared[b][c][e].ordered := false;
       end;
     end;
   end;
@@ -563,6 +634,7 @@ begin
   end;
   for c : class_t do
     issued[c] := 0;
+    issuedCopy[c] := 0;
     credit[c] := false;
     classCommitted[c] := 0;
   end;

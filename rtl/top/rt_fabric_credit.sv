@@ -6,6 +6,7 @@ module rt_fabric_credit
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 pin_rst_n,
 
   input  logic [CLASSES-1:0]   fab_crd_hdr,
   input  logic [CLASSES-1:0]   fab_crd_data,
@@ -104,10 +105,12 @@ module rt_fabric_credit
   // ---------------------------------------------------------------------------
   // Counter range
   // ---------------------------------------------------------------------------
+  // The checks also wait for the rst_n pin, because reset_q itself starts at
+  // a random value after power-up and may read 0 before reset has arrived.
   for (genvar c = 0; c < CLASSES; c++) begin : g_range
-    hdr_no_wrap: assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
+    hdr_no_wrap: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
       !(return_hdr_q[c] && (&hdr_count_q[c])));
-    line_no_wrap: assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
+    line_no_wrap: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
       !(return_data_q[c] && (&line_count_q[c])));
   end
 

@@ -6,6 +6,7 @@ module rt_fc_return
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
 
   // TLP starts of the splitter
   input  logic [3:0]  beat_take_valid,
@@ -376,11 +377,13 @@ module rt_fc_return
   // ---------------------------------------------------------------------------
   // Link partner and bank bounds
   // ---------------------------------------------------------------------------
+  // The checks also wait for the rst_n pin, because reset_q itself starts at
+  // a random value after power-up and may read 0 before reset has arrived.
   for (genvar c = 0; c < CLASSES; c++) begin : g_bounds
-    received_within_grant: assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
+    received_within_grant: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
       (H_BITS'(recv_hdr_q[c]) <= hdr_out_q[c]) && (D_BITS'(recv_data_q[c]) <= data_out_q[c]));
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      space_never_negative: assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
+      space_never_negative: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
         (FH_BITS'(used_slots_q[b][c]) <= free_slots_q[b][c]) && (FL_BITS'(used_lines_q[b][c]) <= free_lines_q[b][c]));
     end
   end

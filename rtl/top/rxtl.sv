@@ -354,6 +354,7 @@ module rxtl
   rt_fabric_credit u_fabric_credit (
     .clk          (clk),
     .rst_n        (top_rst_n),
+    .pin_rst_n    (rst_n),
     .fab_crd_hdr  (fab_crd_hdr),
     .fab_crd_data (fab_crd_data),
     .used_hdr     (used_hdr),
@@ -365,6 +366,7 @@ module rxtl
   rt_issue u_issue (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .pin_rst_n        (rst_n),
     .head_valid       (head_valid),
     .head_ordered     (head_ordered),
     .head_discard     (head_discard),
@@ -426,6 +428,7 @@ module rxtl
   rt_fc_return u_fc_return (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .pin_rst_n        (rst_n),
     .beat_take_valid  (beat_take_valid),
     .beat_take_class  (beat_take_class),
     .beat_take_stored (beat_take_stored),
