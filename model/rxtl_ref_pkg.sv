@@ -385,6 +385,14 @@ package rxtl_ref_pkg;
     endcase
   endfunction
 
+  // Lower Address comes from OHC-A bits [1:0], 0 without OHC-A
+  function automatic bit completion_last(logic [7:0] tlp_type, int length, logic [2:0] status, int byte_count,
+                                         logic [1:0] lower_address);
+    int count;
+    count = (byte_count == 0) ? 4096 : byte_count;
+    return !tlp_type[6] || status != 3'd0 || count + int'(lower_address) <= 4 * length;
+  endfunction
+
   class tlp_c;
     dw_t   slots[$];
     int    id;
@@ -406,6 +414,7 @@ package rxtl_ref_pkg;
 
     // Splitter results
     int    bank;
+    int    first_line;
     int    class_seq;
     int    posted_stamp;
     int    posted_before;
@@ -431,8 +440,6 @@ package rxtl_ref_pkg;
       dw_t stored_dw0;
       bit  known;
       int  base;
-      int  byte_count;
-      int  length;
       int  ohc_position;
       dw_t ohc_a;
       dw_t ohc_b;
@@ -454,9 +461,6 @@ package rxtl_ref_pkg;
       lines = (!malformed && tlp_type[6]) ? (data_dws + 31) / 32 : 0;
       dcred = tlp_type[6] ? (data_dws + 3) / 4 : 0;
       tag = int'(dw1[13:0]);
-      length = data_dws;
-      byte_count = (dw2[11:0] == 12'd0) ? 4096 : int'(dw2[11:0]);
-      cpl_last = !tlp_type[6] || dw2[15:13] != 3'd0 || byte_count <= 4 * length;
 
       // Stored header
       ohc_position = base;
@@ -469,6 +473,7 @@ package rxtl_ref_pkg;
       if (dw0[17])
         ohc_b = header_dw(ohc_position);
       dw3 = (base == 4) ? header_dw(3) : 32'h0;
+      cpl_last = completion_last(tlp_type, data_dws, dw2[15:13], int'(dw2[11:0]), ohc_a[1:0]);
       stored_dw0 = dw0;
       stored_dw0[20:16] = {3'b000, dw0[17:16]};
       hdr = {stored_dw0, dw1, dw2, dw3, ohc_a, ohc_b};
@@ -581,13 +586,6 @@ package rxtl_ref_pkg;
   function automatic tlp_c build_tlp(logic [7:0] tlp_type, int length, dw_t dw1, dw_t dw2, dw_t dw3,
                                      logic [4:0] ohc, logic [2:0] attr, logic [2:0] ts);
     return tlp_builder_c::build(tlp_type, length, dw1, dw2, dw3, ohc, attr, ts);
-  endfunction
-
-  // Completion last rule, exposed for the bench
-  function automatic bit completion_last(logic [7:0] tlp_type, int length, logic [2:0] status, int byte_count);
-    int count;
-    count = (byte_count == 0) ? 4096 : byte_count;
-    return !tlp_type[6] || status != 3'd0 || count <= 4 * length;
   endfunction
 
   // ==========================================================================
@@ -782,6 +780,13 @@ package rxtl_ref_pkg;
           nak_scheduled = 1'b0;
           bad_count = 0;
           accept(result, fixed, field, cycle);
+        end
+        else if (payload && explicit_number && field != 0 && seq_distance(expected, field) >= 1
+                 && seq_distance(expected, field) <= 511) begin
+          count_duplicate++;
+          status[ST_DUPLICATE] = 1'b1;
+          result.duplicate = 1'b1;
+          send_nak(result);
         end
         return;
       end
@@ -1041,6 +1046,32 @@ package rxtl_ref_pkg;
     return credit_lines(headers, data + 8) <= free_lines;
   endfunction
 
+  // Header-only TLPs of one class that the grant rule lets in while none is
+  // popped, stored round robin from the given bank on
+  function automatic int headers_reachable(int cls, int first_bank);
+    int free_slots[BANKS];
+    int outstanding;
+    int taken;
+    int smallest;
+    for (int b = 0; b < BANKS; b++)
+      free_slots[b] = hdr_slots(cls);
+    outstanding = 0;
+    taken = 0;
+    forever begin
+      smallest = free_slots[0];
+      for (int b = 1; b < BANKS; b++)
+        smallest = min_int(smallest, free_slots[b]);
+      while (outstanding + 1 <= smallest)
+        outstanding++;
+      if (outstanding == 0)
+        break;
+      outstanding--;
+      free_slots[(first_bank + taken) % BANKS]--;
+      taken++;
+    end
+    return taken;
+  endfunction
+
   // ==========================================================================
   // Self-check of the model
   // ==========================================================================
@@ -1193,6 +1224,12 @@ package rxtl_ref_pkg;
     flit = sender.payload_flit(1'b0, seq);
     result = receiver.whole_flit(flit, 0);
     if (result.decision != DEC_NONE || result.accepted)
+      errors++;
+
+    // Explicit duplicate of 2 while the Nak is scheduled: Nak(3) again
+    flit = sender.numbered_flit(2, '0);
+    result = receiver.whole_flit(flit, 0);
+    if (!result.duplicate || result.decision != DEC_NAK || result.ack_seq != 10'd3)
       errors++;
 
     // Replay 3, 4, 5 accepted

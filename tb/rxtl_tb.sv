@@ -132,6 +132,7 @@ module rxtl_tb;
   localparam int     COMMIT_MARGIN = 48;
   localparam int     CREDIT_LAG    = 8;
   localparam int     FC_LAG        = 8;
+  localparam int     REPLAY_TIMEOUT = 64;
   localparam longint NEVER         = 64'h3fff_ffff_ffff_ffff;
 
   localparam logic [11:0] REG_ID        = 12'h000;
@@ -230,6 +231,19 @@ module rxtl_tb;
   int     tag_counter = 0;
   bit     ro_sent = 1'b0;
 
+  // TLPs handed over in exactly the order sent, ahead of the class queues
+  tlp_c   ordered_pending[$];
+  int     tlps_handed = 0;
+  int     tlps_split = 0;
+
+  // Partner replay timer
+  int     partner_acked = 1;
+  longint replay_clock = 0;
+  int     replay_timeouts = 0;
+
+  // Junk beats while rst_n is low and up to E3
+  bit     reset_noise = 1'b0;
+
   // Expectations
   typedef struct packed {
     logic        nak;
@@ -259,6 +273,17 @@ module rxtl_tb;
   int     added_hist_hdr[4][3][16];
   int     added_hist_lines[4][3][16];
   longint p_issue_time[int];
+  int     line_count[4][3];
+  tlp_c   split_by_tag[int];
+
+  // Back-to-back starts of one bank
+  longint recent_cycle[2];
+  int     recent_bank[2];
+  int     recent_class[2];
+  int     recent_group[2];
+  int     same_class_pairs = 0;
+  int     same_group_triples = 0;
+  longint last_issue_any = 0;
 
   // Pop-to-eligible check
   bit     eligible_check = 1'b1;
@@ -277,6 +302,7 @@ module rxtl_tb;
   int     fab_cap_hdr[3]   = '{64, 64, 64};
   int     fab_cap_lines[3] = '{128, 128, 128};
   bit     fab_hold[3]      = '{1'b0, 1'b0, 1'b0};
+  bit     fab_hold_hdr[3]  = '{1'b0, 1'b0, 1'b0};
   int     fab_budget_hdr[3];
   int     fab_budget_lines[3];
   int     fab_random_hold = 0;
@@ -349,6 +375,14 @@ module rxtl_tb;
     ack_expect.delete();
     dlp_expect.delete();
     cpl_expect.delete();
+    ordered_pending.delete();
+    split_by_tag.delete();
+    tlps_handed = 0;
+    tlps_split = 0;
+    partner_acked = 1;
+    replay_clock = cycle;
+    for (int i = 0; i < 2; i++)
+      recent_cycle[i] = -NEVER;
     data_tlp = null;
     data_line = 0;
     bus_free = 0;
@@ -393,6 +427,7 @@ module rxtl_tb;
         occ_lines[b][c] = 0;
         added_hdr[b][c] = 0;
         added_lines[b][c] = 0;
+        line_count[b][c] = 0;
         for (int i = 0; i < 16; i++) begin
           added_hist_hdr[b][c][i] = 0;
           added_hist_lines[b][c][i] = 0;
@@ -417,6 +452,7 @@ module rxtl_tb;
     monitor_outputs();
     drive_fabric();
     drive_mac();
+    watch_replay();
     watch_drain();
     if (cycle > watchdog_cycles) begin
       $display("BENCH FAIL: [%s] watchdog at cycle %0d", test_name, cycle);
@@ -495,12 +531,28 @@ module rxtl_tb;
     return headers >= 1 && headers < 2048 && data >= dcred && data < 32768;
   endfunction
 
-  // Hand waiting TLPs to the transmitter as credits allow, round robin over classes
+  function automatic void hand_over(tlp_c t);
+    consumed_hdr[t.cls] = (consumed_hdr[t.cls] + 1) & 12'hFFF;
+    consumed_data[t.cls] = (consumed_data[t.cls] + t.dcred) & 16'hFFFF;
+    partner.queue.push_back(t);
+    tlps_handed++;
+  endfunction
+
+  // Hand waiting TLPs to the transmitter as credits allow: the ordered queue
+  // first and strictly in order, then round robin over the class queues
   function automatic void feed_partner();
     int  c;
     bit  found;
     tlp_c t;
     while (partner.queue.size() < 2) begin
+      if (ordered_pending.size() > 0) begin
+        t = ordered_pending[0];
+        if (!credit_fits(t.cls, t.dcred))
+          break;
+        void'(ordered_pending.pop_front());
+        hand_over(t);
+        continue;
+      end
       found = 1'b0;
       for (int i = 0; i < 3; i++) begin
         c = (rr_class + i) % 3;
@@ -509,9 +561,7 @@ module rxtl_tb;
         t = pending.at(c, 0);
         if (credit_fits(c, t.dcred)) begin
           void'(pending.pop(c));
-          consumed_hdr[c] = (consumed_hdr[c] + 1) & 12'hFFF;
-          consumed_data[c] = (consumed_data[c] + t.dcred) & 16'hFFFF;
-          partner.queue.push_back(t);
+          hand_over(t);
           rr_class = (c + 1) % 3;
           found = 1'b1;
           break;
@@ -523,7 +573,7 @@ module rxtl_tb;
   endfunction
 
   function automatic int pending_count();
-    return pending.size(0) + pending.size(1) + pending.size(2);
+    return pending.size(0) + pending.size(1) + pending.size(2) + ordered_pending.size();
   endfunction
 
   function automatic bit source_flit(output flit_t flit, output int kind);
@@ -560,6 +610,9 @@ module rxtl_tb;
     end
     if (new_tlp.nullified)
       status_must[ST_NULLIFIED] = 1'b1;
+    split_by_tag[new_tlp.tag] = new_tlp;
+    new_tlp.first_line = line_count[new_tlp.bank][new_tlp.cls];
+    line_count[new_tlp.bank][new_tlp.cls] += new_tlp.lines;
     exp_class.push(new_tlp.cls, new_tlp);
     if (new_tlp.cls == CLS_CPL)
       cpl_expect.push_back(new_tlp);
@@ -607,6 +660,7 @@ module rxtl_tb;
     end
     while (receiver.splitter.done.size() > 0) begin
       split = receiver.splitter.done.pop_front();
+      tlps_split++;
       expect_tlp(split);
     end
   endfunction
@@ -671,9 +725,29 @@ module rxtl_tb;
       result = receiver.beat(beat.valid, beat.first, beat.data, cycle + 1);
       note_result(result, cycle + 1);
     end
+    else if (reset_noise && cycle + 1 >= reset_assert_cycle + 8) begin
+      // A lone beat 0 at E3 makes a framing error with the flit at E4 if it is taken
+      beat.valid = (cycle + 2 == release_edge) || ($urandom_range(0, 3) == 0);
+      if (cycle + 2 == release_edge)
+        beat.first = 1'b1;
+    end
     mac_valid <= beat.valid;
     mac_first <= beat.first;
     mac_data <= beat.data;
+  endtask
+
+  // The partner replays from its last Ack when no Ack or Nak comes for flits it
+  // has sent, as a link partner's replay timer does. Without it a flit dropped in
+  // NAK_SCHEDULED with nothing after it to draw a Nak loses its TLPs silently.
+  task automatic watch_replay();
+    if (partner.next_seq == partner_acked || partner.replaying || mac_commands.size() > 0) begin
+      replay_clock = cycle;
+    end
+    else if (cycle - replay_clock > REPLAY_TIMEOUT) begin
+      partner.replay_from(partner_acked);
+      replay_clock = cycle;
+      replay_timeouts++;
+    end
   endtask
 
   // ==========================================================================
@@ -697,11 +771,11 @@ module rxtl_tb;
       granted_lines_prev[c] = granted_lines[c];
       if (cycle + 1 >= release_edge) begin
         hold = fab_hold[c] || (fab_random_hold > 0 && $urandom_range(0, 99) < fab_random_hold);
-        if (owed_hdr[c] > 0 && (!hold || fab_budget_hdr[c] > 0)) begin
+        if (owed_hdr[c] > 0 && (!(hold || fab_hold_hdr[c]) || fab_budget_hdr[c] > 0)) begin
           headers[c] = 1'b1;
           owed_hdr[c]--;
           granted_hdr[c]++;
-          if (hold)
+          if (hold || fab_hold_hdr[c])
             fab_budget_hdr[c]--;
         end
         if (owed_lines[c] > 0 && (!hold || fab_budget_lines[c] > 0)) begin
@@ -748,6 +822,8 @@ module rxtl_tb;
       end
       else begin
         entry = ack_expect.pop_front();
+        partner_acked = int'(txl_acknak_seq);
+        replay_clock = cycle;
         latency = (cycle - 1) - longint'(entry.capture);
         if (txl_acknak_nak !== entry.nak || txl_acknak_seq !== entry.seq)
           fail($sformatf("Ack/Nak got nak=%0d seq=%0d, expected nak=%0d seq=%0d",
@@ -864,6 +940,28 @@ module rxtl_tb;
     class_last_issue[c] = cycle;
   endfunction
 
+  // Starts in consecutive cycles at one bank: pairs of one class, and triples
+  // of three classes whose first lines lie in one payload group
+  function automatic void note_pattern(tlp_c t);
+    int group;
+    group = (t.lines > 0) ? t.first_line % 2 : -1;
+    if (recent_cycle[0] == cycle - 1 && recent_bank[0] == t.bank && recent_class[0] == t.cls)
+      same_class_pairs++;
+    if (group >= 0 && recent_cycle[0] == cycle - 1 && recent_cycle[1] == cycle - 2
+        && recent_bank[0] == t.bank && recent_bank[1] == t.bank
+        && recent_group[0] == group && recent_group[1] == group
+        && recent_class[0] != t.cls && recent_class[1] != t.cls && recent_class[0] != recent_class[1])
+      same_group_triples++;
+    recent_cycle[1] = recent_cycle[0];
+    recent_bank[1] = recent_bank[0];
+    recent_class[1] = recent_class[0];
+    recent_group[1] = recent_group[0];
+    recent_cycle[0] = cycle;
+    recent_bank[0] = t.bank;
+    recent_class[0] = t.cls;
+    recent_group[0] = group;
+  endfunction
+
   task automatic check_header(int issue_class);
     sink_t entry;
     if (fab_tlp_hdr !== issue_tlp.hdr)
@@ -893,6 +991,7 @@ module rxtl_tb;
     end
 
     check_eligible();
+    note_pattern(issue_tlp);
 
     // Data bus
     if (issue_tlp.lines > 0) begin
@@ -906,6 +1005,7 @@ module rxtl_tb;
     occ_lines[issue_tlp.bank][issue_class] -= issue_tlp.lines;
     issued[issue_class]++;
     issue_tlp.issue_cycle = cycle;
+    last_issue_any = cycle;
     if (measure_out) begin
       out_starts++;
       if (out_first_start < 0)
@@ -976,6 +1076,8 @@ module rxtl_tb;
       return;
     end
     t = cpl_expect.pop_front();
+    if (!t.nullified && t.issue_cycle + 1 != cycle)
+      fail($sformatf("txl_cpl tag %h %0d cycles after its header, expected 1", txl_cpl_tag, cycle - t.issue_cycle));
     if (txl_cpl_tag !== 14'(t.tag) || txl_cpl_last !== t.cpl_last || txl_cpl_dcred !== 6'(t.dcred))
       fail($sformatf("txl_cpl tag %h last %0d dcred %0d, expected %h %0d %0d", txl_cpl_tag, txl_cpl_last,
                      txl_cpl_dcred, t.tag, t.cpl_last, t.dcred));
@@ -1309,6 +1411,7 @@ module rxtl_tb;
     repeat (16) @(posedge clk);
     clk_reset_release();
     wait_released();
+    $asserton;
   endtask
 
   // ==========================================================================
@@ -1361,6 +1464,61 @@ module rxtl_tb;
   function automatic void send(tlp_c request);
     pending.push(request.cls, request);
   endfunction
+
+  // The splitter's copy of a sent TLP carries the results; tags are unique in a run
+  function automatic longint issued_at(tlp_c sent);
+    tlp_c t;
+    if (!split_by_tag.exists(sent.tag))
+      return 0;
+    t = split_by_tag[sent.tag];
+    return t.issue_cycle;
+  endfunction
+
+  function automatic int posted_before_of(tlp_c sent);
+    tlp_c t;
+    if (!split_by_tag.exists(sent.tag))
+      return 0;
+    t = split_by_tag[sent.tag];
+    return t.posted_before;
+  endfunction
+
+  function automatic int bank_of(tlp_c sent);
+    tlp_c t;
+    if (!split_by_tag.exists(sent.tag))
+      return -1;
+    t = split_by_tag[sent.tag];
+    return t.bank;
+  endfunction
+
+  function automatic void send_ordered(tlp_c request);
+    ordered_pending.push_back(request);
+  endfunction
+
+  function automatic tlp_c fetch_add(int length);
+    return build_tlp(T_FADD, length, request_dw1(1'b0), {$urandom()} & 32'hFFFF_FFF8, 32'h0, 5'b0, 3'b0, 3'd0);
+  endfunction
+
+  function automatic tlp_c message();
+    return build_tlp(T_MSG, 0, request_dw1(1'b0), $urandom(), $urandom(), 5'b0, 3'b0, 3'd0);
+  endfunction
+
+  // Completion with OHC-A, whose bits [1:0] carry Lower Address
+  function automatic tlp_c cpld_lower_address(int length, int byte_count, logic [1:0] lower_address);
+    tlp_c t;
+    t = cpld(length, byte_count, 3'd0, 1'b0, 1'b0, 5'b00001);
+    t.slots[3] = byte_swap({$urandom()} & 32'hFFFF_FFFC | 32'(lower_address));
+    t.decode();
+    return t;
+  endfunction
+
+  // Header-only posted TLPs up to the next multiple of four stored TLPs, so that
+  // the next TLP goes to bank 0
+  task automatic align_bank();
+    int count;
+    count = (4 - receiver.splitter.stored_count % 4) % 4;
+    for (int i = 0; i < count; i++)
+      send_ordered(message());
+  endtask
 
   // ==========================================================================
   // Sequencing helpers
@@ -1417,7 +1575,8 @@ module rxtl_tb;
   function automatic bit all_done();
     return pending_count() == 0 && !partner.busy() && beat_queue.size() == 0 && mac_commands.size() == 0
            && ack_expect.size() == 0
-           && dlp_expect.size() == 0 && expected_left() == 0 && cpl_expect.size() == 0 && data_tlp == null;
+           && dlp_expect.size() == 0 && expected_left() == 0 && cpl_expect.size() == 0 && data_tlp == null
+           && tlps_handed == tlps_split;
   endfunction
 
   // Everything sent, answered, issued and reported
@@ -1438,9 +1597,10 @@ module rxtl_tb;
     end
     drain_waited++;
     if (drain_waited > drain_limit) begin
-      fail($sformatf("%s: not drained after %0d cycles: pending %0d, commands %0d, beats %0d, acks %0d, dlp %0d, TLPs P %0d NP %0d Cpl %0d, txl_cpl %0d",
+      fail($sformatf("%s: not drained after %0d cycles: pending %0d, commands %0d, beats %0d, acks %0d, dlp %0d, TLPs P %0d NP %0d Cpl %0d, txl_cpl %0d, %0d of %0d handed TLPs split",
                      drain_name, drain_limit, pending_count(), mac_commands.size(), beat_queue.size(), ack_expect.size(),
-                     dlp_expect.size(), exp_class.size(0), exp_class.size(1), exp_class.size(2), cpl_expect.size()));
+                     dlp_expect.size(), exp_class.size(0), exp_class.size(1), exp_class.size(2), cpl_expect.size(),
+                     tlps_split, tlps_handed));
       drain_active = 1'b0;
     end
   endtask
@@ -1497,11 +1657,14 @@ module rxtl_tb;
   // Test: sustained workload and figures
   // ==========================================================================
 
-  // Backlog with the fabric held, then a drain from release; the figure is payload
-  // bytes on fab_tlp_data from its first to its last line of the backlog
+  // Backlog with the fabric's header credits held, then a drain from release; the
+  // figure is payload bytes on fab_tlp_data from its first to its last line of the
+  // backlog. Line credits keep flowing during the fill, so that the design holds
+  // every line credit at the release and the fabric's return rate of one line per
+  // class and cycle never limits the drain.
   task automatic drain_figure(string name, int kind, int count, output real rate);
     tlp_c t;
-    set_holds(1'b1, 1'b1, 1'b1);
+    fab_hold_hdr = '{1'b1, 1'b1, 1'b1};
     wait_cycles(8);
     for (int i = 0; i < count; i++) begin
       case (kind)
@@ -1519,7 +1682,8 @@ module rxtl_tb;
     wait_fill(4000);
     for (int c = 0; c < 3; c++)
       pending.clear(c);
-    while (partner.busy() || beat_queue.size() > 0)
+    while (partner.busy() || beat_queue.size() > 0 || sink_queue.size() > 0
+           || owed_lines[0] + owed_lines[1] + owed_lines[2] > 0)
       @(posedge clk);
     wait_cycles(COMMIT_MARGIN);
     out_first = -1;
@@ -1529,7 +1693,7 @@ module rxtl_tb;
     out_first_start = -1;
     out_last_start = -1;
     measure_out = 1'b1;
-    set_holds(1'b0, 1'b0, 1'b0);
+    fab_hold_hdr = '{1'b0, 1'b0, 1'b0};
     drain(name, 3000);
     measure_out = 1'b0;
     if (kind == 4)
@@ -1667,20 +1831,32 @@ module rxtl_tb;
     push_numbered(0);
     replay_after_nak();
 
-    // NAK_SCHEDULED drops an implicit flit of the right number and NOP flits
+    // Nothing to replay: the next flit carries E explicitly and ends NAK_SCHEDULED
+    send_payload();
     wait_beats();
+    if (receiver.nak_scheduled)
+      fail("model still in NAK_SCHEDULED after an explicit flit with E");
+
+    // NAK_SCHEDULED drops an implicit flit of the right number and NOP flits, and
+    // answers an explicit duplicate with Nak(E) again
     send_payload(C_CRC);
     send_payload(C_NONE, 1'b0);
     wait_beats();
     wait_cycles(ACKNAK_LIMIT + 4);
     mac_commands.push_back({OP_IMPLICIT, 3'd0, 1'b1, 2'b00, 10'(receiver.expected)});
     send_filler(FT_NOP);
+    wait_beats();
+    push_numbered(seq_add(receiver.expected, 1022));
+    push_numbered(seq_add(receiver.expected, 1023 - 511));
     replay_after_nak();
 
     // Rest of the TLPs with implicit and explicit numbers
     implicit_percent = 40;
     auto_source = 1'b1;
     drain("errors", 3000);
+    if (receiver.count_duplicate < 5)
+      fail($sformatf("model: %0d duplicates, the directed flits make 5", receiver.count_duplicate));
+    $display("errors: %0d replays after a timeout", replay_timeouts);
     check_counters("errors", 1'b0);
     check_status("errors");
     clear_status(16'h00FF);
@@ -1723,11 +1899,79 @@ module rxtl_tb;
   // Test: TLP formats, nullified, poisoned, OHC, malformed, NOP and IDLE flits
   // ==========================================================================
 
+  // Nullified and malformed TLPs between stamped requests, all stored with no
+  // fabric credit. Once credits flow, every later TLP of the group must follow
+  // without a gap: a discard not popped and counted in its turn holds the next
+  // TLP of its class and every request stamped after it.
+  task automatic discard_case();
+    tlp_c   group[$];
+    tlp_c   t;
+    longint released;
+    longint last;
+    int     expected_null;
+    int     expected_malformed;
+    expected_null = receiver.splitter.nullified_count + 4;
+    expected_malformed = receiver.splitter.malformed_count + 2;
+    group.push_back(mwr(64, 1'b0));
+    t = mwr(256, 1'b1);
+    t.want_null = 1'b1;
+    group.push_back(t);
+    group.push_back(mrd(1'b0));
+    group.push_back(cpld(16, 64));
+    group.push_back(build_tlp(8'h1F, 0, request_dw1(1'b0), $urandom(), $urandom(), 5'b0, 3'b0, 3'd0));
+    group.push_back(mwr(64, 1'b1));
+    t = cpld(64, 256);
+    t.want_null = 1'b1;
+    group.push_back(t);
+    group.push_back(cpld(8, 32));
+    t = mrd(1'b1);
+    t.want_null = 1'b1;
+    group.push_back(t);
+    group.push_back(mrd(1'b0));
+    group.push_back(build_tlp(T_MWR64, 16, request_dw1(1'b0), 32'h0, $urandom(), 5'b0, 3'b0, 3'd1));
+    t = message();
+    t.want_null = 1'b1;
+    group.push_back(t);
+    group.push_back(message());
+    group.push_back(mrd(1'b0));
+    group.push_back(cpld(0, 0, 3'd1));
+    foreach (group[i])
+      send_ordered(group[i]);
+    auto_source = 1'b1;
+    wait_fill(1000);
+    while (partner.busy() || beat_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(COMMIT_MARGIN);
+    if (issued[0] + issued[1] + issued[2] != 0)
+      fail("discard case: a TLP issued with no fabric credit");
+
+    // Credits from the fabric, one per class and kind per cycle
+    released = cycle;
+    for (int c = 0; c < 3; c++) begin
+      owed_hdr[c] = 64;
+      owed_lines[c] = 128;
+    end
+    drain("discard case", 400);
+    last = 0;
+    foreach (group[i])
+      last = max_long(last, issued_at(group[i]));
+    if (receiver.splitter.nullified_count != expected_null || receiver.splitter.malformed_count != expected_malformed)
+      fail("discard case: the group did not split as built");
+    if (last - released > 40)
+      fail($sformatf("discard case: last TLP issued %0d cycles after the credits, limit 40", last - released));
+    $display("discard case: group issued within %0d cycles of the credits", last - released);
+  endtask
+
   task automatic test_tlpformat();
     tlp_c t;
     watchdog_cycles = 8000;
     eligible_check = 1'b0;
+    fab_cap_hdr = '{0, 0, 0};
+    fab_cap_lines = '{0, 0, 0};
     start_run();
+    fab_cap_hdr = '{64, 64, 64};
+    fab_cap_lines = '{128, 128, 128};
+    discard_case();
     ahb_write(REG_IRQ_EN, 32'h0000_0030);
 
     for (int round = 0; round < 3; round++) begin
@@ -1782,7 +2026,7 @@ module rxtl_tb;
     filler_percent = 0;
     if (fillers_inside_span == 0)
       fail("no IDLE or NOP flit fell inside a spanning TLP");
-    if (receiver.splitter.nullified_count != 9 || receiver.splitter.malformed_count != 15)
+    if (receiver.splitter.nullified_count != 13 || receiver.splitter.malformed_count != 17)
       fail($sformatf("model: %0d nullified, %0d malformed TLPs", receiver.splitter.nullified_count,
                      receiver.splitter.malformed_count));
     hclk_wait(16);
@@ -1801,12 +2045,110 @@ module rxtl_tb;
   // Test: dense beats of short requests up to the granted credits
   // ==========================================================================
 
+  // Fabric header credits in the amounts given, one per class and cycle, with
+  // none returned after them
+  function automatic void release_headers(int posted, int nonposted, int completion);
+    int count[3];
+    count = '{posted, nonposted, completion};
+    for (int c = 0; c < 3; c++) begin
+      owed_hdr[c] += count[c];
+      fab_budget_hdr[c] += count[c];
+    end
+  endfunction
+
+  // Pops of one bank and class in consecutive cycles while later headers commit
+  // to it: posted Msgs all go to bank 0 between completions that wait in banks 1
+  // to 3 for fabric credits. The Msgs get their credits once a third of them is
+  // stored, and the rest keep committing while the backlog is popped.
+  task automatic header_case(int rounds);
+    int pairs;
+    int posted;
+    int first;
+    int waited;
+    pairs = same_class_pairs;
+    posted = (4 - receiver.splitter.stored_count % 4) % 4 + rounds;
+    first = receiver.splitter.stored_count;
+    align_bank();
+    for (int r = 0; r < rounds; r++) begin
+      send_ordered(message());
+      for (int k = 0; k < 3; k++)
+        send_ordered(cpld(0, 0, 3'd1));
+    end
+    auto_source = 1'b1;
+    waited = 0;
+    while (receiver.splitter.stored_count < first + 4 * (rounds / 3) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(COMMIT_MARGIN / 4);
+    release_headers(posted, 0, 0);
+    wait_fill(2000);
+    if (ordered_pending.size() != 0)
+      fail($sformatf("header case: %0d TLPs never found credits", ordered_pending.size()));
+    wait_cycles(COMMIT_MARGIN + 2 * rounds);
+    $display("header case: %0d pops of one bank and class in consecutive cycles", same_class_pairs - pairs);
+    if (same_class_pairs == pairs)
+      fail("header case: no two pops of one bank and class in consecutive cycles");
+  endtask
+
+  // Short one-line TLPs in rounds of four reads with data, four completions and
+  // four posted writes, so that each class's k-th TLP is in bank k mod 4 at the
+  // same line parity. Held back for header credits, then released, round robin
+  // reads one payload group three cycles running while writes wait in the skid.
+  // The NP data credit of one line bounds a backlog to a few rounds, so backlogs
+  // are repeated until every region has wrapped. Discard pops join in. The line
+  // pointers must still be as reset.
+  task automatic skid_case(int backlogs, int rounds);
+    tlp_c t;
+    int   triples;
+    int   count[3];
+    triples = same_group_triples;
+    eligible_check = 1'b0;
+    auto_source = 1'b1;
+    for (int n = 0; n < backlogs; n++) begin
+      align_bank();
+      count = '{(4 - receiver.splitter.stored_count % 4) % 4, 0, 0};
+      for (int r = 0; r < rounds; r++) begin
+        for (int k = 0; k < 12; k++) begin
+          case (k / 4)
+            0:       t = fetch_add(1);
+            1:       t = cpld(4, 16);
+            default: t = mwr(16, 1'($urandom_range(0, 1)));
+          endcase
+          t.want_null = ((n * rounds + r) % 5 == k / 4 + 1 && k % 4 == (n + r) % 4);
+          if (!t.want_null)
+            count[t.cls]++;
+          send_ordered(t);
+        end
+      end
+      wait_fill(1000);
+      while (partner.busy() || beat_queue.size() > 0)
+        @(posedge clk);
+      wait_cycles(COMMIT_MARGIN);
+      release_headers(count[0], count[1], count[2]);
+      drain("skid case", 1000);
+    end
+    eligible_check = 1'b1;
+    for (int b = 0; b < 4; b++)
+      for (int c = 0; c < 3; c++)
+        if (line_count[b][c] <= line_slots(c))
+          fail($sformatf("skid case: bank %0d class %0d took %0d lines, its region did not wrap", b, c,
+                         line_count[b][c]));
+    $display("skid case: %0d triples of one bank and line group in consecutive cycles", same_group_triples - triples);
+    if (same_group_triples == triples)
+      fail("skid case: no three classes read one line group in consecutive cycles");
+  endtask
+
+  // Fabric header credits are given out by the cases themselves until the mix
   task automatic test_dense();
     int headers;
     int waited;
+    int np_before;
     int np_sent;
-    watchdog_cycles = 8000;
-    set_holds(1'b0, 1'b1, 1'b0);
+    int reachable;
+    watchdog_cycles = 12000;
+    fab_cap_hdr = '{0, 0, 0};
+    fab_hold_hdr = '{1'b1, 1'b1, 1'b1};
     start_run();
 
     // Reads only: the full NPH allocation is granted
@@ -1822,16 +2164,27 @@ module rxtl_tb;
     if (headers != hdr_slots(CLS_NP))
       fail($sformatf("NPH outstanding %0d after reset, expected %0d", headers, hdr_slots(CLS_NP)));
 
-    // Reads until every bank holds its 32 NP headers
+    skid_case(10, 7);
+
+    // Reads with no fabric credit until the smallest free header space over the
+    // banks is used up: the first bank fills, with one slot left in each other
+    reachable = headers_reachable(CLS_NP, receiver.splitter.stored_count % 4);
+    np_before = consumed_hdr[CLS_NP];
     for (int i = 0; i < 200; i++)
       send(mrd(1'($urandom_range(0, 1))));
     auto_source = 1'b1;
     wait_fill(3000);
-    np_sent = consumed_hdr[CLS_NP];
-    if (np_sent != 4 * hdr_slots(CLS_NP))
-      fail($sformatf("%0d reads taken with NP held, expected %0d", np_sent, 4 * hdr_slots(CLS_NP)));
+    np_sent = (consumed_hdr[CLS_NP] - np_before) & 12'hFFF;
+    if (np_sent != reachable)
+      fail($sformatf("%0d reads taken with NP held, expected %0d", np_sent, reachable));
     pending.clear(CLS_NP);
-    fab_hold[CLS_NP] = 1'b0;
+
+    // Reads still held; completions held too
+    header_case(30);
+    fab_cap_hdr = '{64, 64, 64};
+    fab_hold_hdr = '{1'b0, 1'b0, 1'b0};
+    for (int c = 0; c < 3; c++)
+      owed_hdr[c] = 64;
     drain("reads", 2000);
     repeat (64) @(posedge clk);
     headers = (fc_hdr_view[CLS_NP] - consumed_hdr[CLS_NP]) & 12'hFFF;
@@ -1884,7 +2237,7 @@ module rxtl_tb;
       else begin
         t = mwr(4, 1'b0);
       end
-      send(t);
+      send_ordered(t);
     end
     auto_source = 1'b1;
     wait_cycles(40);
@@ -1897,15 +2250,20 @@ module rxtl_tb;
       count = (r == 0) ? 700 : (r == 1) ? 1100 : 1630;
       while (issued[CLS_P] < count)
         @(posedge clk);
-      if (reads[r].issue_cycle != 0)
+      if (issued_at(reads[r]) != 0)
         fail($sformatf("read %0d issued with no NP credit", r));
+      if (bank_of(reads[r]) != 0)
+        fail($sformatf("read %0d stored in bank %0d, not 0", r, bank_of(reads[r])));
       released = cycle;
       fab_budget_hdr[CLS_NP] = 1;
-      while (reads[r].issue_cycle == 0 && cycle < released + 64)
+      while (issued_at(reads[r]) == 0 && cycle < released + 64)
         @(posedge clk);
-      if (reads[r].issue_cycle == 0)
+      if (issued_at(reads[r]) == 0)
         fail($sformatf("read %0d not issued within 64 cycles of its NP credit, %0d posted past it", r,
-                       issued[CLS_P] - reads[r].posted_before));
+                       issued[CLS_P] - posted_before_of(reads[r])));
+      else
+        $display("read %0d issued %0d cycles after its NP credit with %0d posted past it", r,
+                 issued_at(reads[r]) - released, issued[CLS_P] - posted_before_of(reads[r]));
     end
     drain("ordering reads", 600);
 
@@ -1927,7 +2285,7 @@ module rxtl_tb;
     ro_start = cycle;
     wait_cycles(150);
     foreach (held[i])
-      if (held[i].issue_cycle != 0)
+      if (issued_at(held[i]) != 0)
         fail($sformatf("TLP %0d of class %0d issued before an older posted write", i, held[i].cls));
     snapshot(values, pending_seen);
     if (values[CNT_RO_HELD] == 0 || longint'(values[CNT_RO_HELD]) > cycle - ro_start)
@@ -1937,9 +2295,9 @@ module rxtl_tb;
     // Posted released: completions pass the read held for NP credits, which then follows
     fab_hold[CLS_P] = 1'b0;
     wait_cycles(150);
-    if (held[1].issue_cycle == 0 || held[2].issue_cycle == 0)
+    if (issued_at(held[1]) == 0 || issued_at(held[2]) == 0)
       fail("completions did not pass a read held for NP credits");
-    if (held[0].issue_cycle != 0)
+    if (issued_at(held[0]) != 0)
       fail("read issued with no NP credit");
     fab_hold[CLS_NP] = 1'b0;
     drain("passing", 600);
@@ -1952,6 +2310,11 @@ module rxtl_tb;
     send(cpld(128, 512));
     send(cpld(4, 16, 3'd4));
     send(cpld(32, 4096));
+    send(cpld(0, 0, 3'd1));
+    send(cpld_lower_address(16, 62, 2'd2));
+    send(cpld_lower_address(16, 62, 2'd3));
+    send(cpld_lower_address(16, 64, 2'd1));
+    send(cpld_lower_address(4, 13, 2'd3));
     drain("completions", 400);
     check_credits_idle("ordering");
   endtask
@@ -2102,6 +2465,7 @@ module rxtl_tb;
     watchdog_cycles = 9000;
     fab_cap_hdr[CLS_NP] = 1;
     fab_cap_lines[CLS_NP] = 1;
+    reset_noise = 1'b1;
     start_run();
 
     // The only NP credit arrived at E4: a read must still issue
@@ -2123,9 +2487,11 @@ module rxtl_tb;
     join_none
     repeat (16) @(posedge clk);
 
-    // Queued before release, so the first beat and first credits are taken at E4
+    // A payload flit needs no credit, so its beat 0 is driven for E4. A beat
+    // taken earlier meets the lone beat 0 at E3, and a later start misses beat 0.
     for (int i = 0; i < 60; i++)
       send(any_tlp($urandom_range(0, 4)));
+    send_payload();
     first_capture = -1;
     clk_reset_release();
     wait_released();
@@ -2163,12 +2529,16 @@ module rxtl_tb;
         repeat (16) @(posedge clk);
         for (int i = 0; i < 60; i++)
           send(any_tlp($urandom_range(0, 4)));
+        send_payload();
+        first_capture = -1;
         clk_reset_release();
       end
     join
     wait_released();
     ahb_expect(REG_ID, 32'h5258_4C31, 32'hFFFF_FFFF, "ID after both resets");
     drain("after both resets", 3000);
+    if (first_capture != release_edge)
+      fail($sformatf("first beat after both resets captured at %0d, E4 is %0d", first_capture, release_edge));
     hclk_wait(16);
     check_counters("after both resets", 1'b0);
     check_status("after both resets");
@@ -2274,6 +2644,9 @@ module rxtl_tb;
 
   initial begin
     int model_errors;
+    // Flops start at random values, the reset registers among them, so the
+    // design's assertions are held off until the first release has reached them
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     model_errors = self_check(4);
