@@ -98,6 +98,16 @@ if {![info exists test_case]} {
   # clock gates and chain 88 read them too, but only while both are held still,
   # so the flow does not time them against hclk. The sign-off modes hold them.
   set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+
+  # scan_en and test_mode are tied low in functional use, and the scan ports
+  # carry data only while scan_en is high, in test, where both clocks run at
+  # the shift period of 10 ns (ten clk periods and more). The flow gives these
+  # paths ten clk periods for setup and keeps their hold at the launch edge;
+  # the sign-off shift mode times them at the real period.
+  set_multicycle_path -setup 10 -from [get_ports $scan_clk_inputs]
+  set_multicycle_path -hold  9  -from [get_ports $scan_clk_inputs]
+  set_multicycle_path -setup 10 -to   [get_ports $scan_clk_outputs]
+  set_multicycle_path -hold  9  -to   [get_ports $scan_clk_outputs]
 }
 
 # ----------------------------------------------------------------------------
