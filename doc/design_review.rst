@@ -295,3 +295,23 @@ the test or run planned for it.
        most 7).
      - Issue pipeline model with the added stage, the workload run (128 bytes
        per cycle out) and placement of the top.
+   * - R33
+     - The beat queue holds 8 beats, enough for a burst of 32 minimum-size
+       TLPs, while the credit unit advertises 88 headers over the three
+       classes. A partner that packs 20 TLPs a flit overflows the queue
+       after the flits were acknowledged.
+     - high
+     - Open: either a deeper queue (22 beats by the derivation) or a cap on
+       the headers outstanding over all classes, each with its cost in the
+       flit check's area or the link's header credits.
+     - Runs seqwrap, credits and reset with full packing, and the queue's
+       overflow assertion (failing).
+   * - R34
+     - A burst of header-only posted writes or completions moves credit from
+       headers to data for good, because the grant rule raises data credits
+       while the bound holds: posted headers fell to 1 to 3 with 484 to 496
+       data credits outstanding.
+     - medium
+     - Open: a rule for which grant goes first, or a cap on data credits per
+       header, to be settled in the specification.
+     - Seen in the bench's credit monitor; no check fails on it yet.

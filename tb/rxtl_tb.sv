@@ -539,12 +539,13 @@ module rxtl_tb;
   endfunction
 
   // Hand waiting TLPs to the transmitter as credits allow: the ordered queue
-  // first and strictly in order, then round robin over the class queues
+  // first and strictly in order, then round robin over the class queues. The
+  // transmitter holds up to 20, enough to fill a flit with 3-DW TLPs.
   function automatic void feed_partner();
     int  c;
     bit  found;
     tlp_c t;
-    while (partner.queue.size() < 2) begin
+    while (partner.queue.size() < 20) begin
       if (ordered_pending.size() > 0) begin
         t = ordered_pending[0];
         if (!credit_fits(t.cls, t.dcred))
@@ -1962,6 +1963,22 @@ module rxtl_tb;
     $display("discard case: group issued within %0d cycles of the credits", last - released);
   endtask
 
+  // A stored TLP that continues into the next flit, then four 3-DW reads in the
+  // same beat: the fourth stored start meets the continuation's bank and waits
+  // for the next slot
+  task automatic continuation_case();
+    tlp_c t;
+    for (int i = 0; i < 4; i++) begin
+      t = mwr(16, 1'b1);
+      t.force_span = 1'b1;
+      send_ordered(t);
+      for (int k = 0; k < 6; k++)
+        send_ordered(mrd(1'b0));
+    end
+    auto_source = 1'b1;
+    drain("continuation case", 600);
+  endtask
+
   task automatic test_tlpformat();
     tlp_c t;
     watchdog_cycles = 8000;
@@ -1972,6 +1989,7 @@ module rxtl_tb;
     fab_cap_hdr = '{64, 64, 64};
     fab_cap_lines = '{128, 128, 128};
     discard_case();
+    continuation_case();
     ahb_write(REG_IRQ_EN, 32'h0000_0030);
 
     for (int round = 0; round < 3; round++) begin
@@ -2191,12 +2209,15 @@ module rxtl_tb;
     if (headers != hdr_slots(CLS_NP))
       fail($sformatf("NPH outstanding %0d after the reads drained, expected %0d", headers, hdr_slots(CLS_NP)));
 
-    // Mixed short TLPs of every class, up to ten starts in a beat
+    // Mixed short TLPs of every class, up to ten starts in a beat, with some
+    // longer writes landing late in a slot
     for (int i = 0; i < 300; i++) begin
-      case ($urandom_range(0, 3))
-        0: send(mrd(1'b0));
-        1: send(mrd(1'b1));
-        2: send(mwr(4, 1'b0));
+      case ($urandom_range(0, 9))
+        0, 1:    send(mrd(1'b0));
+        2, 3:    send(mrd(1'b1));
+        4, 5:    send(mwr(4, 1'b0));
+        6:       send(mwr(4 * $urandom_range(13, 28), 1'b0));
+        7:       send(mwr(512, 1'b1));
         default: send(cpld(0, 0, 3'd1));
       endcase
     end
