@@ -6,6 +6,7 @@
 # and openroad draws the pictures from the DEF.
 
 LAYPNR       ?= laypnr
+PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
 THREADS      ?= 4
 FLOW_HOME    ?= /opt/orfs/flow
@@ -20,13 +21,14 @@ PARTITIONS   := flit_check queue_bank
 LAYOUT_ENV = LEVEL=$(LEVEL) RESULTS_DIR=$(LAYOUT_DIR) BUILD_ROOT=$(BUILD_ROOT) \
              NETLIST=$(NETLIST) SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-# One stage: log, wall time and peak memory in $(LAYOUT_DIR)/logs.
+# One stage: log, wall time and peak memory in $(LAYOUT_DIR)/logs, under the
+# stage's name or the third argument.
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) $(2) /usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/$(1).time \
-	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/$(1).log flow/$(1).tcl \
-	  > /dev/null || (tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1)
-	@echo "$(LEVEL) $(1): `cat $(LAYOUT_DIR)/logs/$(1).time`"
+	$(LAYOUT_ENV) $(2) /usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/$(or $(3),$(1)).time \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log flow/$(1).tcl \
+	  > /dev/null || (tail -20 $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log; exit 1)
+	@echo "$(LEVEL) $(or $(3),$(1)): `cat $(LAYOUT_DIR)/logs/$(or $(3),$(1)).time`"
 endef
 
 # One run of the floorplan check: level, stage, database or DEF.
@@ -42,7 +44,7 @@ FLOORPLAN_DEPS += $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/views/$(p).lef \
                     $(BUILD_ROOT)/$(p)/views/$(p)_slow.lib)
 endif
 
-.PHONY: floorplan pdn place views check-floorplan check-floorplan-bad picture
+.PHONY: floorplan pdn place cts grt route final gds handoff views check-floorplan check-floorplan-bad picture
 
 # Without LEVEL every level is run, partitions first, since the top reads
 # their views.
@@ -52,7 +54,7 @@ floorplan pdn place check-floorplan picture:
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
 
-views:
+views cts grt route final gds handoff:
 	@for level in $(PARTITIONS); do \
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
@@ -61,6 +63,11 @@ else
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 pdn:       $(LAYOUT_DIR)/3_pdn.odb
 place:     $(LAYOUT_DIR)/4_place.odb
+cts:       $(LAYOUT_DIR)/5_1_cts.odb
+grt:       $(LAYOUT_DIR)/5_2_grt.odb
+route:     $(LAYOUT_DIR)/5_3_route.odb
+final:     $(LAYOUT_DIR)/6_final.odb
+gds:       $(LAYOUT_DIR)/6_final.gds
 views:     $(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.lib \
            $(LAYOUT_DIR)/views/$(LEVEL)_typical.lib $(LAYOUT_DIR)/views/$(LEVEL)_fast.lib
 
@@ -74,21 +81,60 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_floorplan.odb flow/pdn.tcl
 	$(call run_stage,pdn)
 
 $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl \
-    flow/scan_stitch.tcl
+    flow/spares.tcl flow/scan_stitch.tcl
 	$(call run_stage,place)
 
+# ------------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ------------------------------------------------------------------------------
+# These stages load the slow and the fast corner together. Each restarts
+# from the database of the stage before it.
+CTS_DEPS   := flow/corners.tcl flow/reports.tcl flow/settings/cts.tcl $(FLOW_SDC)
+ROUTE_DEPS := $(CTS_DEPS) flow/settings/route.tcl
+
+$(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(CTS_DEPS)
+	$(call run_stage,cts)
+
+$(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_1_cts.odb flow/grt.tcl $(ROUTE_DEPS)
+	$(call run_stage,grt)
+
+$(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_grt.odb flow/route.tcl $(ROUTE_DEPS)
+	$(call run_stage,route)
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc &: \
+    $(LAYOUT_DIR)/5_3_route.odb flow/final.tcl $(ROUTE_DEPS)
+	$(call run_stage,final)
+
+# The merge reads the DEF with the kit's LEFs given by absolute path, and
+# fills in the cells from the kit's GDS. The SRAMs have no layout in the kit.
+GDS_ALLOW_EMPTY ?= fake.*
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
+	@mkdir -p $(LAYOUT_DIR)/logs
+	/usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/gds.time \
+	  $(PYTHON_EXE) scripts/merge_gds.py --platform $(PLATFORM_DIR) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
+	@echo "$(LEVEL) gds: `cat $(LAYOUT_DIR)/logs/gds.time`"
+
 # Each timing view comes from a session with one corner loaded. The slow one
-# also writes the LEF.
-$(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.lib &: $(LAYOUT_DIR)/4_place.odb \
-    flow/views.tcl
+# also writes the LEF. Views follow the routed design once it exists (or is
+# asked for by handoff), with a SPEF of each corner beside them.
+VIEW_DB   := $(if $(filter handoff,$(MAKECMDGOALS))$(wildcard $(LAYOUT_DIR)/6_final.odb),6_final,4_place)
+view_spef  = $(if $(filter 6_final,$(VIEW_DB)),$(LAYOUT_DIR)/views/$(LEVEL)_$(1).spef)
+
+$(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.lib $(call view_spef,slow) &: \
+    $(LAYOUT_DIR)/$(VIEW_DB).odb flow/views.tcl
 	$(call run_stage,views,CORNER=slow)
 
-$(LAYOUT_DIR)/views/$(LEVEL)_fast.lib $(LAYOUT_DIR)/views/$(LEVEL)_typical.lib: \
-    $(LAYOUT_DIR)/views/$(LEVEL)_%.lib: $(LAYOUT_DIR)/4_place.odb flow/views.tcl
-	@mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) CORNER=$* /usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/views_$*.time \
-	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/views_$*.log flow/views.tcl \
-	  > /dev/null || (tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1)
+define view_rule
+$(LAYOUT_DIR)/views/$(LEVEL)_$(1).lib $(call view_spef,$(1)) &: $(LAYOUT_DIR)/$(VIEW_DB).odb flow/views.tcl
+	$$(call run_stage,views,CORNER=$(1),views_$(1))
+endef
+$(foreach corner,typical fast,$(eval $(call view_rule,$(corner))))
+
+# The hand-off set: abstract, timing views and SPEF of each corner, netlist
+# and constraints of the routed design.
+handoff: views $(foreach corner,slow typical fast,$(call view_spef,$(corner))) \
+         $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc
 
 $(BUILD_ROOT)/flit_check/views/%:
 	$(MAKE) views LEVEL=flit_check
