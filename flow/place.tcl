@@ -28,8 +28,11 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ------------------------------------------------------------------------------
-# Timing-driven placement
+# Timing- and routability-driven placement
 # ------------------------------------------------------------------------------
+# The ports are placed by now. With -skip_io the placer would also drop its
+# timing and routability aims, and the bank's SRAM pin columns and the flit
+# check's south half overflowed at global route.
 # scan_en fans out to every flop; a fanout limit gives it a buffer tree.
 set_max_fanout 32 [current_design]
 
@@ -38,7 +41,7 @@ set_max_fanout 32 [current_design]
 if {$level ne "rxtl"} {
   set_max_transition 80 [all_outputs]
 }
-global_placement -skip_io -density $place_density -timing_driven -incremental
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement

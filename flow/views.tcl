@@ -3,7 +3,14 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $results/4_place.odb
+
+# The routed design gives the views once it exists, the placed one before.
+set routed [file exists $results/6_final.odb]
+if {$routed} {
+  read_db $results/6_final.odb
+} else {
+  read_db $results/4_place.odb
+}
 file mkdir $results/views
 
 # The view's SDC leaves out set_driving_cell: the top's cells drive these
@@ -21,10 +28,18 @@ foreach line [split [read $sdc_in] "\n"] {
 close $sdc_in
 close $sdc_out
 
-read_sdc $view_sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$routed} {
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $results/views/${level}_$corner.spef
+} else {
+  read_sdc $view_sdc
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/views/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -20,3 +20,22 @@ p2          rxtl        place        -846       -247,694    --     --        -- 
 ==========  ==========  ===========  =========  ==========  =====  ========  ===  ==============  ==========================
 
 Hold is not judged before the clock tree is built.
+
+The routed runs below come from the flow's own extraction with the flow
+SDC (scan_en and test_mode free), slow corner (SS) and fast corner (FF).
+Overflow is the global route's total, in tracks. DRC is the router's marker
+count. Cells count every instance but fillers and taps, spares and macros
+included.
+
+==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
+Run         Level       Stage  Corner   WNS (ps)   TNS (ps)   Hold (ps)  Hold TNS  Overflow  DRC      Area um2    Cells     Util   Record
+==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
+r1          flit_check  gds    SS       +115.4     0          -60.1      -82,016   247,253   200,694  20,081      133,992   74%    layout_partitions_route
+r1          flit_check  gds    FF       +227.0     0          -39.8      -72,798   247,253   200,694  20,081      133,992   74%    layout_partitions_route
+r1          queue_bank  gds    SS       +80.2      0          -36.1      -15,245   86,363    24,887   26,070      76,325    69%    layout_partitions_route
+r1          queue_bank  gds    FF       +217.3     0          -25.3      -20,929   86,363    24,887   26,070      76,325    69%    layout_partitions_route
+==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
+
+Run r1 came from commit 1410e15, with the layout scripts of the run
+uncommitted in the work tree. Sign-off's own figures for r1 stand in its
+record.

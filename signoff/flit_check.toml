@@ -6,12 +6,14 @@ design  = "designs/flit_check.json"
 patience = 2
 
 [files]
-synth = "build/flit_check/1_synth.v"
-def   = "build/flit_check/$layout.def"
-gds       = "build/flit_check/$layout.gds"
+synth     = "$build/flit_check/1_synth.v"
+def       = "$build/flit_check/$layout.def"
+gds       = "$build/flit_check/$layout.gds"
 
+# Another build root is given by -D build=...
 [vars]
-layout = "6_final"
+build     = "build"
+layout    = "6_final"
 
 # ----------------------------------------------------------------------------
 # Modes

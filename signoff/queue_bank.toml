@@ -6,12 +6,14 @@ design  = "designs/queue_bank.json"
 patience = 2
 
 [files]
-synth = "build/queue_bank/1_synth.v"
-def   = "build/queue_bank/$layout.def"
-gds       = "build/queue_bank/$layout.gds"
+synth     = "$build/queue_bank/1_synth.v"
+def       = "$build/queue_bank/$layout.def"
+gds       = "$build/queue_bank/$layout.gds"
 
+# Another build root is given by -D build=...
 [vars]
-layout = "6_final"
+build     = "build"
+layout    = "6_final"
 
 # ----------------------------------------------------------------------------
 # Modes

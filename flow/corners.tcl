@@ -1,0 +1,60 @@
+# ==============================================================================
+# corners.tcl : kit views at the slow and fast corners
+# ==============================================================================
+
+set level    $::env(LEVEL)
+set results  $::env(RESULTS_DIR)
+set platform $::env(PLATFORM_DIR)
+
+source [file join [file dirname [info script]] settings $level.tcl]
+source [file join [file dirname [info script]] settings cts.tcl]
+source [file join [file dirname [info script]] settings route.tcl]
+set_thread_count $::env(THREADS)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both, so the stages after
+# placement load the two together. Each corner reads all three threshold
+# flavours, as setup.tcl does, and the macros' typical views.
+define_corners slow fast
+
+set lib_dir $platform/lib/NLDM
+foreach corner {slow fast} {
+  set corner_tag [dict get {slow SS fast FF} $corner]
+  foreach vt {R L SL} {
+    foreach lib [list \
+        asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib \
+        asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $lib_dir/$lib
+    }
+  }
+  foreach macro {fakeram7_64x256 fakeregfile_128x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  if {$level eq "rxtl"} {
+    foreach partition {flit_check queue_bank} {
+      read_liberty -corner $corner $::env(BUILD_ROOT)/$partition/views/${partition}_$corner.lib
+    }
+  }
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4*}
+
+# ------------------------------------------------------------------------------
+# Constraints on a built tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, which the SDC names only
+# once the tree is built. The placement limits are set again with it.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_max_fanout 32 [current_design]
+  if {$::level ne "rxtl"} {
+    set_max_transition 80 [all_outputs]
+  }
+}
