@@ -153,12 +153,22 @@ ci-mutants: ci-function
 	  echo "mutants not run: CI_MUTANTS is 0 until the testbench passes"; \
 	fi
 
-ci-layout: ci-function
-	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory $(LAYOUT_STAGE) LEVEL=$$level && continue; \
-	  grep -q "^$$level:$(LAYOUT_STAGE) " signoff/pending || exit 1; \
-	  echo "$$level: the flow stops before $(LAYOUT_STAGE), as signoff/pending lists"; \
-	done
+# The partitions go through global route, side by side, and the top, which
+# reads their views, through placement. Detailed routing is left out of CI
+# while both partitions overflow at global route (see the overflow check).
+CI_STAGE_flit_check ?= grt
+CI_STAGE_queue_bank ?= grt
+CI_STAGE_rxtl       ?= place
+
+.PHONY: $(addprefix ci-layout-,$(LEVELS))
+ci-layout: ci-layout-rxtl
+
+ci-layout-rxtl: $(addprefix ci-layout-,$(PARTITIONS))
+
+$(addprefix ci-layout-,$(LEVELS)): ci-layout-%: ci-function
+	@$(MAKE) --no-print-directory $(CI_STAGE_$*) LEVEL=$* && exit 0; \
+	grep -q "^$*:$(CI_STAGE_$*) " signoff/pending || exit 1; \
+	echo "$*: the flow stops before $(CI_STAGE_$*), as signoff/pending lists"
 
 ci-early: ci-layout
 	$(MAKE) --no-print-directory -j3 -Otarget early LEVEL= EARLY_OUT=$(CI_OUT)/early
@@ -179,7 +189,7 @@ ci-floorplan: ci-layout
 
 # A check that fails passes CI only when signoff/pending lists its target,
 # with its figure, under a key without a colon.
-NETLIST_CHECKS := slvt xprop equiv scan spares
+NETLIST_CHECKS := slvt xprop equiv scan spares overflow
 
 ci-netlists: ci-layout
 	@for check in $(NETLIST_CHECKS); do \
@@ -197,10 +207,24 @@ ci-bad-cases: ci-layout
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 .PHONY: signoff
+# The partitions go to GDS and their hand-off views, the top, which reads
+# them, as far as its flow goes; then the command runs at every level and the
+# own checks follow. Every step runs, and any failure fails the target.
+SIGNOFF_CHECKS := check-netlists check-spares check-overflow check-floorplan flat-timing ir-sum
+
 signoff:
-	@for level in $(SELECTED); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff-run/$$level || exit 1; \
-	done
+	@failed=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory gds handoff LEVEL=$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory $(CI_STAGE_rxtl) LEVEL=rxtl || failed=1; \
+	for level in $(SELECTED); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff-run/$$level || failed=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
 
 .PHONY: clean
 clean:

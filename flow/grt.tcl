@@ -19,6 +19,9 @@ file mkdir $results/reports
 # ------------------------------------------------------------------------------
 # Congestion is allowed so that a route with overflow is still saved, with
 # its report, and judged.
+# The report starts empty, so a route without congestion leaves an empty
+# file rather than none.
+close [open $results/reports/5_2_congestion.rpt w]
 global_route -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $results/reports/5_2_congestion.rpt \
   -allow_congestion -verbose

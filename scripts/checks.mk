@@ -160,9 +160,34 @@ spare-map: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.def)
 	@$(PYTHON) scripts/spare_map.py $^ -o doc/spare_map.csv
 
 # ----------------------------------------------------------------------------
+# Global route overflow
+# ----------------------------------------------------------------------------
+# Counts the congested gcell edges in the global router's congestion report
+# (one "violation type:" entry each). A level without a global route fails.
+OVERFLOW_REPORT = $(BUILD)/$(1)/reports/5_2_congestion.rpt
+
+.PHONY: check-overflow check-overflow-bad $(addprefix check-overflow-,$(LEVELS))
+check-overflow: $(addprefix check-overflow-,$(SELECTED))
+
+$(addprefix check-overflow-,$(LEVELS)): check-overflow-%:
+	@report=$(or $(OVERFLOW_REPORT_FILE),$(call OVERFLOW_REPORT,$*)); \
+	if [ ! -f "$$report" ]; then echo "FAIL overflow $*: no global route report $$report"; exit 1; fi; \
+	edges=`grep -c '^violation type:' "$$report"`; \
+	echo "FIGURE congested_gcell_edges $$edges"; \
+	if [ "$$edges" != 0 ]; then echo "FAIL overflow $*: $$edges congested gcell edges after global route"; exit 1; fi; \
+	echo "PASS overflow $*"
+
+check-overflow-bad: | $(CHECKS)
+	@if $(MAKE) --no-print-directory check-overflow-queue_bank OVERFLOW_REPORT_FILE=tests/cases/congestion_bad.rpt \
+	    > $(CHECKS)/overflow_bad.log 2>&1; then \
+	  cat $(CHECKS)/overflow_bad.log; echo "check-overflow-bad: the bad case passed"; exit 1; \
+	fi; \
+	grep '^FAIL overflow' $(CHECKS)/overflow_bad.log && echo "check-overflow-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All netlist checks, and their bad cases
 # ----------------------------------------------------------------------------
 .PHONY: check-netlists check-bad-cases
 check-netlists: check-slvt check-xprop check-equiv check-scan
 
-check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad check-spares-bad flat-timing-bad ir-sum-bad
+check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad check-spares-bad check-overflow-bad flat-timing-bad ir-sum-bad

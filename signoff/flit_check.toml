@@ -89,3 +89,16 @@ hold      = { scan_en = 0, test_mode = 0 }
 ports     = ["scan_in*", "scan_out*"]
 stage     = "layout"
 reason    = "scan flops are swapped in and the chains stitched after floorplan; the ports stand in the RTL with scan_out tied low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what      = "constant_output"
+names     = ["status_flags[7]", "status_flags[8]", "status_flags[9]", "status_flags[10]", "status_flags[11]", "status_flags[12]", "status_flags[13]", "status_flags[14]", "status_flags[15]"]
+reason    = "bits 14 to 7 are reserved and read 0; bit 15 is the spare status bit, tied low in the base revision and set by respin change 2"
+
+[[allow]]
+what      = "unread_input"
+names     = ["status_clear[7]", "status_clear[8]", "status_clear[9]", "status_clear[10]", "status_clear[11]", "status_clear[12]", "status_clear[13]", "status_clear[14]", "status_clear[15]"]
+reason    = "bits 14 to 7 clear reserved status bits; bit 15 is the spare clear bit that respin change 2 connects"

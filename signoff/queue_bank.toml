@@ -105,3 +105,13 @@ hold      = { scan_en = 0, test_mode = 0 }
 ports     = ["scan_in*", "scan_out*"]
 stage     = "layout"
 reason    = "scan flops are swapped in and the chains stitched after floorplan; the ports stand in the RTL with scan_out tied low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The summary ports carry a bit per class and entry. Posted entries are never
+# held by the posted count, and only completions carry Relaxed Ordering.
+[[allow]]
+what      = "constant_output"
+names     = ["head_ordered[0]", "head_ordered[1]", "head_ro[0]", "head_ro[1]", "head_ro[2]", "head_ro[3]"]
+reason    = "posted entries have no ordering stamp and posted and non-posted entries have no RO pass, so these summary bits are constant by the interface"
