@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl : placed layout as a small PNG
+# picture.tcl : layout of one level as a small PNG
 # ==============================================================================
 
 set level    $::env(LEVEL)
@@ -18,7 +18,12 @@ if {$level eq "rxtl"} {
     read_lef $::env(BUILD_ROOT)/$partition/views/$partition.lef
   }
 }
-read_def $results/4_place.def
+# The placed design by default, or the DEF that PICTURE_DEF names
+if {[info exists ::env(PICTURE_DEF)]} {
+  read_def $::env(PICTURE_DEF)
+} else {
+  read_def $results/4_place.def
+}
 
 # Cells and macros over a faint grid: the straps are left out.
 save_image -resolution 0.25 \
