@@ -22,23 +22,7 @@ proc report {ok name detail} {
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-if {[file extension $db_file] eq ".def"} {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro {fakeram7_64x256 fakeregfile_128x64} {
-    read_lef $platform/lef/$macro.lef
-  }
-  if {$level eq "rxtl"} {
-    foreach partition {flit_check queue_bank} {
-      read_lef $::env(BUILD_ROOT)/$partition/views/$partition.lef
-    }
-  }
-  read_def $db_file
-} else {
-  read_db $db_file
-}
+source [file join [file dirname [info script]] read_design.tcl]
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
