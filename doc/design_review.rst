@@ -244,8 +244,9 @@ the test or run planned for it.
      - high
      - An ordered pointer per bank and class that marks every queued entry,
        one per cycle.
-     - Three reads waiting in one class while more than 1,024 posted writes
-       pass them, all three issued without delay afterwards (planned).
+     - Run ordering: three reads queued in bank 0 while 1,650 posted writes
+       pass them, each issued 8 cycles after its NP credit. Issue pipeline
+       model.
    * - R28
      - The transmit layer reserves completion space for the most completions a
        request can produce. When fewer or smaller ones arrive, the unused part
@@ -256,33 +257,35 @@ the test or run planned for it.
        reservation at the last one. After a timeout it releases the
        reservation only when no late completion can arrive, and a late
        completion takes its space and is returned as usual.
-     - Reads answered with fewer and shorter completions than reserved over a
-       long run, limits never shrinking, and a late completion after a timeout
-       (planned).
+     - Every run checks the tag, last flag, data credits and timing of each
+       completion on ``txl_cpl_``; run ordering adds Unsupported Request
+       completions without data and the Lower Address boundaries. The late
+       completion after a timeout is not tested.
    * - R29
      - A nullified or malformed TLP leaves a gap in the class sequence or the
        posted count, and the issue unit waits for it forever.
      - high
      - Nullified TLPs are committed as discard heads, popped and counted in
        turn without sending. Malformed TLPs are dropped before stamping.
-     - Nullified spanning TLPs of each class and malformed TLPs inside a
-       stream, every later TLP issued in order (planned).
+     - Run tlpformat: four nullified and two malformed TLPs between stamped
+       requests, every later TLP issued in order.
    * - R30
      - Reads of 1-line TLPs of the three classes can hit one payload group
        three cycles running, and a skid of two or three lines overflows.
      - high
      - Skid of 4 lines and a commit latency that covers a 6-cycle wait, derived
        for three classes, region wrap and discard pops, with an assertion.
-     - Interleaved 1-line TLPs of all classes with region wraps and discard
-       pops at full input rate, and the skid assertion (planned).
+     - Run dense: 134 starts of the three classes reading one payload group
+       of one bank in consecutive cycles, every region wrapped, discard pops
+       included, with the skid assertion.
    * - R31
      - The header store would need a commit write, an output read and a
        successor refresh in one cycle, three accesses on a two-port macro.
      - high
      - Head and successor headers held in bank registers, one RAM read per pop
        refills the successor.
-     - Pops to one bank and class in consecutive cycles while headers commit
-       to that class (planned). Issue pipeline model (planned).
+     - Run dense: five back-to-back pops of one bank and class while later
+       headers commit, every header checked. Issue pipeline model.
    * - R32
      - The one-cycle issue decision gathers the heads of banks at both ends of
        the strip and pops them in the same cycle. Placed at SS, the top
