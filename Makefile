@@ -184,7 +184,9 @@ ci-supplies: ci-layout
 ci-floorplan: ci-layout
 	@for level in $(LEVELS); do \
 	  [ $(BUILD)/$$level/4_place.odb -nt $(BUILD)/$$level/1_synth.v ] || continue; \
-	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || exit 1; \
+	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level && continue; \
+	  grep -q "^check-floorplan-$$level " signoff/pending || exit 1; \
+	  echo "check-floorplan-$$level fails, as signoff/pending lists"; \
 	done
 
 # A check that fails passes CI only when signoff/pending lists its target,
