@@ -136,6 +136,12 @@ $(foreach corner,typical fast,$(eval $(call view_rule,$(corner))))
 handoff: views $(foreach corner,slow typical fast,$(call view_spef,$(corner))) \
          $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc
 
+# Each missing view file of the top's floorplan would start a make of the
+# views of its own, all at once, so the top's rules run one at a time.
+ifeq ($(LEVEL),rxtl)
+.NOTPARALLEL:
+endif
+
 $(BUILD_ROOT)/flit_check/views/%:
 	$(MAKE) views LEVEL=flit_check
 
