@@ -305,6 +305,11 @@ set_dont_touch [get_cells -quiet {spare_inv_* spare_nand2_* spare_nor2_* spare_a
   spare_or2_* spare_ao22_*}]
 set_dont_touch [get_nets -quiet spare_low_*]
 
+# Supplies of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 set spare_um2 [expr {$placed * $cluster_um2}]
 puts [format "spares: %d clusters placed, %d without room, %.1f um2, %.2f%% of %.0f um2 of cells" \
   $placed $dropped $spare_um2 [expr {100.0 * $spare_um2 / ($cell_um2 + $spare_um2)}] $cell_um2]
