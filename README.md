@@ -62,7 +62,7 @@ extraction. Run names refer to [runs/index.rst](runs/index.rst).
 | Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 96,613 synthesized, 133,992 routed | 1410e15, r1 | estimate corrected, see the specification |
 | | queue_bank | 49,077 synthesized, 76,325 routed | 1410e15, r1 | |
 | | rxtl | 16,415 own synthesized | p3 | |
-| Starting utilization 60% flit check, 62% banks | flit_check | 62.4% at the start (synthesis grew by 1,553 cells), 74% routed | 8f2fabb, r1 | open: height to be derived again |
+| Starting utilization 60% flit check, 62% banks | flit_check | 62.4% at the start (synthesis grew by 1,553 cells), 74% routed | CI build of 6d4a4d4, r1 | open: height to be derived again |
 | | queue_bank | 61.9% at the start, 69% routed | ef6303f, r1 | met |
 | Channels at most 12 um | rxtl | 9.9 to 10.3 um | ef6303f | met |
 | Outline 5:1 | rxtl | 1,120.8 x 224.1 um | ef6303f | met |
