@@ -18,19 +18,12 @@ set_thread_count $::env(THREADS)
 # placement load the two together. Each corner reads all three threshold
 # flavours, as setup.tcl does, and the macros' typical views.
 define_corners slow fast
+source [file join [file dirname [info script]] libraries.tcl]
 
 set lib_dir $platform/lib/NLDM
 foreach corner {slow fast} {
-  set corner_tag [dict get {slow SS fast FF} $corner]
-  foreach vt {R L SL} {
-    foreach lib [list \
-        asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
-        asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
-        asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
-        asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib \
-        asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz] {
-      read_liberty -corner $corner $lib_dir/$lib
-    }
+  foreach lib [cell_libraries $platform $corner] {
+    read_liberty -corner $corner $lib
   }
   foreach macro {fakeram7_64x256 fakeregfile_128x64} {
     read_liberty -corner $corner $lib_dir/$macro.lib
@@ -41,8 +34,6 @@ foreach corner {slow fast} {
     }
   }
 }
-
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4*}
 
 # ------------------------------------------------------------------------------
 # Constraints on a built tree

@@ -13,25 +13,14 @@ set_thread_count $::env(THREADS)
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# All three threshold flavours are read because synthesis may use any of
-# them. Repairs get LVT and RVT only, to keep SLVT under its share.
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-set lib_dir    $platform/lib/NLDM
-set cell_libs  {}
-foreach vt {R L SL} {
-  lappend cell_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz
-}
+source [file join [file dirname [info script]] libraries.tcl]
+set lib_dir $platform/lib/NLDM
 
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach lib $cell_libs {
+foreach lib [cell_libraries $platform $corner] {
   read_liberty $lib
 }
 
@@ -50,4 +39,3 @@ if {$level eq "rxtl"} {
   }
 }
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4*}

@@ -49,18 +49,11 @@ if {[dict size $spefs] == 0} {
 if {![dict exists {slow SS fast FF} $corner]} {
   give_up "unknown corner $corner"
 }
-set corner_tag [dict get {slow SS fast FF} $corner]
-set lib_dir    $platform/lib/NLDM
-foreach vt {R L SL} {
-  foreach lib [list \
-      asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib \
-      asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz] {
-    if {[catch {read_liberty $lib_dir/$lib} message]} {
-      give_up $message
-    }
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+set lib_dir $platform/lib/NLDM
+foreach lib [cell_libraries $platform $corner] {
+  if {[catch {read_liberty $lib} message]} {
+    give_up $message
   }
 }
 
