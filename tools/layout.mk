@@ -37,7 +37,7 @@ define run_check
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 endef
 
-FLOORPLAN_DEPS := $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_DEPS := $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
                   flow/pins.tcl flow/settings/strip.tcl flow/settings/$(LEVEL).tcl
 ifeq ($(LEVEL),rxtl)
 FLOORPLAN_DEPS += $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/views/$(p).lef \
@@ -89,7 +89,7 @@ $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb f
 # ------------------------------------------------------------------------------
 # These stages load the slow and the fast corner together. Each restarts
 # from the database of the stage before it.
-CTS_DEPS   := flow/corners.tcl flow/reports.tcl flow/settings/cts.tcl $(FLOW_SDC)
+CTS_DEPS   := flow/corners.tcl flow/libraries.tcl flow/reports.tcl flow/settings/cts.tcl $(FLOW_SDC)
 ROUTE_DEPS := $(CTS_DEPS) flow/settings/route.tcl
 
 $(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(CTS_DEPS)
