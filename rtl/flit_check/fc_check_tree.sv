@@ -5,7 +5,6 @@ module fc_check_tree
   import rxtl_pkg::*;
 (
   input  logic [1023:0] block,
-  input  logic [1023:0] block_copy,
   output logic [63:0]   crc,
   output logic [23:0]   s0,
   output logic [23:0]   s1
@@ -55,16 +54,24 @@ module fc_check_tree
   endfunction
 
   // --------------------------------------------------------------------------
-  // XOR trees
+  // Partial sums by block slice
   // --------------------------------------------------------------------------
-  // The lower CRC half reads the block, the upper half and the syndromes
-  // read its copy.
+  // Kept sums hold synthesis to slices of 64 bits joined with their
+  // neighbours, so that each slice is placed beside its own input bits. In
+  // any other order every level of the tree spans the whole partition.
+  localparam int SLICES = 16;
+  localparam int CHECK_BITS = 112;
+
+  (* keep *) wire  [CHECK_BITS-1:0] level0 [SLICES];
+  (* keep *) logic [CHECK_BITS-1:0] level1 [SLICES/2];
+  (* keep *) logic [CHECK_BITS-1:0] level2 [SLICES/4];
+  (* keep *) logic [CHECK_BITS-1:0] level3 [SLICES/8];
+  logic [CHECK_BITS-1:0] total;
+
   for (genvar o = 0; o < 64; o++) begin : g_crc
     localparam logic [1023:0] MASK = crc_mask(o);
-    if (o < 32) begin : g_low
-      assign crc[o] = ^(block & MASK);
-    end else begin : g_high
-      assign crc[o] = ^(block_copy & MASK);
+    for (genvar n = 0; n < SLICES; n++) begin : g_slice
+      assign level0[n][o] = ^(block[64 * n +: 64] & MASK[64 * n +: 64]);
     end
   end
 
@@ -72,9 +79,28 @@ module fc_check_tree
     for (genvar o = 0; o < 8; o++) begin : g_bit
       localparam logic [1023:0] MASK0 = s0_mask(k, o);
       localparam logic [1023:0] MASK1 = s1_mask(k, o);
-      assign s0[8 * k + o] = ^(block_copy & MASK0);
-      assign s1[8 * k + o] = ^(block_copy & MASK1);
+      for (genvar n = 0; n < SLICES; n++) begin : g_slice
+        assign level0[n][64 + 8 * k + o] = ^(block[64 * n +: 64] & MASK0[64 * n +: 64]);
+        assign level0[n][88 + 8 * k + o] = ^(block[64 * n +: 64] & MASK1[64 * n +: 64]);
+      end
     end
   end
+
+  for (genvar n = 0; n < SLICES / 2; n++) begin : g_join1
+    assign level1[n] = level0[2 * n] ^ level0[2 * n + 1];
+  end
+
+  for (genvar n = 0; n < SLICES / 4; n++) begin : g_join2
+    assign level2[n] = level1[2 * n] ^ level1[2 * n + 1];
+  end
+
+  for (genvar n = 0; n < SLICES / 8; n++) begin : g_join3
+    assign level3[n] = level2[2 * n] ^ level2[2 * n + 1];
+  end
+
+  assign total = level3[0] ^ level3[1];
+  assign crc   = total[63:0];
+  assign s0    = total[87:64];
+  assign s1    = total[111:88];
 
 endmodule

@@ -16,7 +16,6 @@ module fc_ingress (
   output logic          beat_valid_q,
   output logic          beat_first_q,
   output logic [1023:0] tree_q,
-  output logic [1023:0] tree_copy_q,
 
   output logic          flit_take,
   output logic          token_valid_q,
@@ -59,15 +58,11 @@ module fc_ingress (
     .gclk        (tail_gclk)
   );
 
-  // Each bit feeds about 40 XOR inputs, so the register is held twice and
-  // each copy drives its own part of the tree.
   always_ff @(posedge tree_gclk) begin
     if (mac_first) begin
-      tree_q      <= mac_data;
-      tree_copy_q <= mac_data;
+      tree_q <= mac_data;
     end else begin
-      tree_q      <= {mac_data[911:0], 112'b0};
-      tree_copy_q <= {mac_data[911:0], 112'b0};
+      tree_q <= {mac_data[911:0], 112'b0};
     end
   end
 

@@ -65,7 +65,6 @@ module flit_check
   logic          beat_valid_q;
   logic          beat_first_q;
   logic [1023:0] tree_q;
-  logic [1023:0] tree_copy_q;
   logic          flit_take;
   logic          token_valid_q;
   logic          token_framed_q;
@@ -83,7 +82,6 @@ module flit_check
     .beat_valid_q   (beat_valid_q),
     .beat_first_q   (beat_first_q),
     .tree_q         (tree_q),
-    .tree_copy_q    (tree_copy_q),
     .flit_take      (flit_take),
     .token_valid_q  (token_valid_q),
     .token_framed_q (token_framed_q)
@@ -103,7 +101,6 @@ module flit_check
 
   fc_check_tree u_check_tree (
     .block      (tree_q),
-    .block_copy (tree_copy_q),
     .crc        (tree_crc),
     .s0         (tree_s0),
     .s1         (tree_s1)
