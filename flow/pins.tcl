@@ -161,12 +161,15 @@ if {[info exists region_pins]} {
     set slots {}
     foreach layer $layers {
       lappend slots {*}[track_slots $block $layer $low $high 2]
+      if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+        lappend ver_layers $layer
+      }
     }
     set ports [ports_named $block $names]
     check_budget "$edge $low-$high" $ports $slots
     set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
   }
-  set ver_layers {M5 M7}
+  set ver_layers [lsort -unique $ver_layers]
 }
 place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks
 

@@ -20,7 +20,7 @@ set macro_rows          {}
 # Pins
 # ------------------------------------------------------------------------------
 # The two beat copies leave from the side edges in the banks' beat segment.
-# The MAC beat enters from the south edge on every third M5 track, centred,
+# The MAC beat enters from the south edge on every sixth M5 track, centred,
 # and the top's mac_ pins sit straight below.
 set side_pins {
   left  beat  {beat_w_valid beat_w_desc beat_w_data}
@@ -28,9 +28,18 @@ set side_pins {
 }
 set south_pins          {mac_valid mac_first mac_data}
 set south_layer         M5
-set south_track_step    3
-set north_pins          {clk rst_n scan_en test_mode txl_ beat_take_ status_}
+set south_track_step    6
+set north_pins          {clk rst_n scan_en test_mode}
 set north_layers        {M5}
+
+# The north pins face the top logic above them: TLP starts at the centre,
+# the transmit layer's pins towards the west edge and status towards the
+# register file in the east.
+set region_pins {
+  top    {8.0 64.0}     {M5} {txl_}
+  top    {136.0 170.0}  {M5} {beat_take_}
+  top    {242.0 298.0}  {M5} {status_}
+}
 
 set pin_sides {
   mac_       bottom
@@ -48,8 +57,10 @@ set pin_sides {
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
+# M6 pairs at twice the banks' pitch. Most of the flit check's wiring runs
+# east-west, and at 4.32 um the straps took 18% of M6, its most crowded layer.
 set pdn_m5              {width 0.12  spacing 0.072 pitch 2.16 offset 1.50}
-set pdn_m6              {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set pdn_m6              {width 0.288 spacing 0.096 pitch 8.64 offset 1.504}
 set pdn_pin_layer       M6
 
 # ------------------------------------------------------------------------------

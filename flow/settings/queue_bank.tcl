@@ -18,21 +18,23 @@ set clock_routing_layer M4
 # Macros
 # ------------------------------------------------------------------------------
 # The design is drawn as the east banks see it: inner edge west, outer edge
-# east. Payload macros stand back to back in pairs, pins outward, in a north
-# and a south row. The logic columns are 23 um at the inner edge (beat and
-# chain buses), 15.5 um between the pairs (two pin edges) and 17.1 um at the
-# outer edge. The header regfiles hang below the north row next to the
-# summary and pop logic; the band between the rows is 108 um of logic.
+# east. Each row of payload macros, north and south, faces its pins into four
+# logic columns, one pin edge each: 15 um at the inner edge, 13.5 um between
+# the first two macros, the middle pair back to back, 13.5 um before the last
+# macro and 13.5 um at the outer edge. With two pin edges in one 15.5 um
+# column between the pairs, that column had overflowed at global route.
+# The header regfiles stand 55 um apart in the band between the rows, 22 um
+# below the north row, each with its own pin column.
 # Names are matched as glob patterns against the instance names, in the
 # order of a sort, so that the RTL's hierarchy names may change.
 set macro_halo          2.0
 set macro_rows {
   fakeram7_64x256 {
-    {25.164  1.104   R0} {58.414  1.104   MY} {107.136 1.104   R0} {140.386 1.104   MY}
-    {25.164  155.664 R0} {58.414  155.664 MY} {107.136 155.664 R0} {140.386 155.664 MY}
+    {17.172  1.104   R0} {63.936  1.104   R0} {97.186  1.104   MY} {143.964 1.104   MY}
+    {17.172  155.664 R0} {63.936  155.664 R0} {97.186  155.664 MY} {143.964 155.664 MY}
   }
   fakeregfile_128x64 {
-    {72.036  120.048 R0} {87.048  120.048 R0} {102.060 120.048 R0}
+    {36.018  100.068 R0} {91.098  100.068 R0} {146.178 100.068 R0}
   }
 }
 

@@ -27,7 +27,7 @@ set macro_rows          {}
 # check on M7 to the logic above it.
 set south_pins          {mac_valid mac_first mac_data}
 set south_layer         M5
-set south_track_step    3
+set south_track_step    6
 set south_centre_pins   {clk rst_n}
 set south_centre_layer  M7
 

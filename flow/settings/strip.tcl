@@ -61,7 +61,7 @@ set strip_channel_max   12.0
 # both sides, and all partitions share the origin y). The beat segment faces
 # the flit check, the chain segment the top logic above it. Pins take every
 # second track of M4 and of M6: 18.2 pins per um.
-set segment_beat        {1.20 90.60}
+set segment_beat        {25.00 90.60}
 set segment_chain       {96.00 202.00}
 set segment_layers      {M4 M6}
 set segment_track_step  2
