@@ -44,8 +44,11 @@ above it has the height that the output-chain pin segment needs (section Pins
 per edge segment).
 
 Inside a bank the two macro rows are 4 x 33.25 = 133 um wide, which leaves
-about 60 um for the three logic columns (inner, middle and outer). Each macro
-row is 46.8 um tall.
+55.6 um for four logic columns of 15, 13.5, 13.5 and 13.5 um, one for each pin
+edge of a row. Each macro edge has about 520 pins, and a net leaving it
+vertically needs about 520 / 36.5 = 14.3 um of column on M3 and M5 at the
+global router's derating, so a column between two facing pin edges would need
+twice the width. Each macro row is 46.8 um tall.
 
 Die and channels
 ----------------
@@ -68,8 +71,10 @@ Pins per edge segment
 M4 (pitch 48 nm) and M6 (pitch 64 nm) give 20.8 and 15.6 tracks per um on a side
 edge, 36.5 in all. The pin budget uses every second track on both layers,
 18.2 pins per um, so that every pin has a free track beside it for access.
-North and south edges use M5 in the same way, 10.4 pins per um. The segments
-are sized below.
+North and south edges use M5 in the same way, 10.4 pins per um, but for the
+``mac_`` pins, which take every sixth M5 track so that they spread over the
+whole south edge of the flit check, each beat bit below its own slice of the
+check tree. The segments are sized below.
 
 =====================  ======================================  =====  ==========  ===============
 Segment                Signals                                 Pins   Edge used   Budget
@@ -77,15 +82,19 @@ Segment                Signals                                 Pins   Edge used 
 Bank, beat             valid, data 1,024, descriptor 144       1,169  64.1 um     66 um (planned)
 Bank, output chain     2 valid, header 192, data 1,024         1,218  66.8 um     68 um (planned)
 Flit check, each side  beat copy                               1,169  64.1 um     66 um (planned)
-Flit check, south      ``mac_``                                1,026  98.5 um     of its 168 um
+Flit check, south      ``mac_``                                1,026  295.5 um    of its 301.6 um
 Bank, north            head 162, pop 13, scan 24, clock,       205    19.7 um     of 189 um
                        resets, test, ``bank_index``
 =====================  ======================================  =====  ==========  ===============
 
-The beat segment lies beside the flit check (0 to 100 um) and the chain
-segment beside the top logic (100 to 180 um), on both side edges of every
-bank. At one pin per track the chain would need 33.4 um, which is the margin
-left if pin access proves easy.
+The beat segment lies beside the flit check (25.0 to 90.6 um of the bank's
+height) and the chain segment beside the top logic (from 96 um up), on both
+side edges of every bank. The beat segment starts at 25 um, not at the bank's
+foot, because over the south macro row a crossing net has only M6, which holds
+about 450 nets there at the router's derating. Starting at the foot, 855 beat
+bits had lain beside the south row, and the rest detoured into the band
+between the rows. At one pin per track the chain would need 33.4 um, which is
+the margin left if pin access proves easy.
 
 Top band height
 ===============
@@ -113,36 +122,37 @@ Credits per class
 =================
 
 The grant rule of the specification raises the header limit by one and the
-data limit by 8 in the same cycle as long as both fit. From reset the posted
-and completion limits grow together with D = 8H until the charged lines,
-ceil(D/8) + min(H, D) = 2H, reach the free lines of the class, so H settles
-at half the line region. The non-posted data credits are held to 8, so the NP headers grow
-until the header region binds at 32 and charge 1 + 8 = 9 of the 16 lines.
-The steady state with nothing consumed is given in the table below.
+data limit by 8 in the same cycle as long as both fit. From reset the header
+limits grow to their caps, and the free header slots never bind. The data
+limits grow until the lines charged for a full header allowance,
+ceil(D/8) + min(cap, D), reach the free lines of the class, so D settles at
+8 x (line region - cap). The non-posted data credits are held to 8 and charge
+1 + 5 = 6 of the 16 lines, where 88 data credits would charge all 16. The
+steady state with nothing consumed is given in the table below.
 
-=======  ============  ===========  =============  ============  ======================
-Class    Line region   Header       Headers        Data          Lines charged
-                       region                                    (D/8 + min(H, D))
-=======  ============  ===========  =============  ============  ======================
-P        64            48           32             256 (4 KB)    64
-NP       16            32           32             8 (128 B)     9
-Cpl      48            48           24             192 (3 KB)    48
-Total                               88
-=======  ============  ===========  =============  ============  ======================
+=======  ============  ===========  =============  ==============  ======================
+Class    Line region   Header       Headers        Data            Lines charged
+                       region                                      (D/8 + min(H, D))
+=======  ============  ===========  =============  ==============  ======================
+P        64            48           9              440 (7,040 B)   64
+NP       16            32           5              8 (128 B)       6
+Cpl      48            48           5              344 (5,504 B)   48
+Total                               19
+=======  ============  ===========  =============  ==============  ======================
 
-The first limits rise at E6 and every class takes one step per cycle, so the
-completion limits settle at E29 and the posted and non-posted limits at E37,
-as the top-level simulation shows. Outstanding credits never exceed 48
-headers (the largest header region) and 512 data credits (8 per line of the
-largest line region).
+The first limits rise at E6 and every class takes one step per cycle. The
+non-posted data limit settles at E6, the non-posted and completion header
+limits at E10, the posted header limit at E14, the completion data limit at
+E48 and the posted data limit at E60, as the top-level simulation shows.
+Outstanding credits never exceed 9 headers and 440 data credits in any
+class.
 
 The bound holds against the worst use of the credits because only a TLP with
 data takes lines, and a TLP with d data credits takes ceil(d/8) lines, at most
 d/8 + 1. Summed over the TLPs with data, at most min(H, D) of them, this gives
-D/8 + min(H, D). Without the NP cap the grant order would stop the NP class at
-8 headers, because 64 data credits already charge 8 lines of the 16. With it
-a stream of reads alone has the full 32 requests outstanding (finding R5 of
-the design review).
+D/8 + min(H, D). A data grant charges min(cap, D) instead of min(H, D), so the
+lines that H needs to return to its cap stay free once the stored TLPs are
+popped.
 
 Every outstanding TLP is charged against the fullest bank, because the link
 partner can place it in any bank by sending TLPs of other classes first. A
@@ -154,29 +164,50 @@ partner overflow bank 0 with three posted writes sent ahead of the read.
 Beat queue depth
 ================
 
-A beat with s segments takes ceil(s/4) slots, and beats arrive at most one per
-cycle. While beats keep arriving, a queue that falls behind by one slot never
-catches up, so the depth needed is one more than the extra slots of the worst
-burst. The worst beat has five segments: a continuing segment, three complete
-minimum-size TLPs and a fourth TLP that continues into the next beat. NOP DWs
-can align every beat this way, so a burst of T TLP starts costs at most
-floor((T - 1)/4) extra slots, and the depth needed is
-1 + floor((T - 1)/4).
+The walk takes up to four steps in a slot, and every TLP start takes a step.
+The continuation of a TLP from the beat before takes no step, but its bank
+holds a fourth stored start back to the next slot. A NOP DW at the position
+where the first TLP of a beat would start also takes a step. A beat with k TLP
+starts therefore takes at most ceil((k + 1)/4) slots, which is floor(k/4) more
+than one. Beats arrive at most one per cycle, so while they keep arriving every
+extra slot leaves one more beat in the queue. A burst of T TLP starts costs at
+most floor(T/4) extra slots, its first beat included.
 
-The burst is bounded by the header credits outstanding over the three classes,
-including the completions that the transmit layer has reserved. With the
-steady-state credits above T = 32 + 32 + 24 = 88, which needs 22 beats. The
-bound is reached without NOP padding too, by 3-DW reads and completions and
-4-DW posted writes packed in a suitable order. The planned depth of 8 beats
-covers T up to 32.
+The queue writes each flit into a free pair of entries one cycle before its
+commit, while the pair of the flit before it is still held for its pops. With
+no backlog it therefore holds 4 entries, and every extra slot adds one, so the
+depth needed is 4 + floor(T/4).
 
-Open point: the planned depth of 8 beats covers about a third of the credits
-that the grant rule advertises. Either the queue is 22 beats deep, or the credit
-unit holds the sum of outstanding header credits over the classes at 32
-(planned). The assertion on the queue reports the overflow until one of the
-two is built. The link is slower than the beat rate by a factor of 1.05, so at
-least one cycle in 21 brings no beat, which drains the queue between bursts
-but not within one.
+The flit check reports a backlog while a beat waits in the queue behind an
+extra slot, and the credit unit grants no header credit while it does. The
+report stops the grants three cycles after the slot that starts the backlog. A
+TLP start taken in that slot lowers H in the grant checks only seven cycles
+after it, so its credit cannot be granted again before the grants stop. Every
+TLP start that reaches the walk from that slot until the backlog is gone was
+therefore outstanding at it, and credits returned within a burst of
+back-to-back flits no longer add to it. T is bounded by the header caps,
+9 + 5 + 5 = 19, including the completions that the transmit layer has
+reserved. The depth needed is 4 + floor(19/4) = 8 entries, which is the depth
+of the queue. The 4 extra slots are reached by four beats in a row, each with a
+NOP DW where its first TLP would start and four minimum-size TLPs after it. A
+fifth such beat would need a 20th start.
+
+A backlog shrinks by one beat in every cycle that brings no beat. Only accepted
+flits enter the queue. IDLE and NOP flits, and flits that fail or are dropped,
+are never committed, so each of them gives two such cycles. A PAYLOAD flit that
+carries only NOP DWs or the continuation of a TLP enters the queue and takes
+one slot per beat, so it neither adds to a backlog nor drains it. The MAC
+delivers no more than the link rate, which is slower than the beat rate by a
+factor of 1.05, so every 21 consecutive cycles hold at least one cycle without
+a beat (specification, Beats and bytes). A backlog of b beats is therefore
+gone within 21b cycles of its last extra slot, 84 cycles for the largest
+backlog of 4 beats, and the header grants resume.
+
+The testbench partner can send flits back to back without these cycles,
+faster than the link rate. It fills with flits that carry no TLP start in run seqwrap,
+where the header credits stay held for 2,069 of its 2,265 cycles and 24 TLPs
+are issued. In the ten testbench runs the backlog reaches 3 beats at most, and
+the overflow assertion of the queue never fires.
 
 Write skid and commit wait
 ==========================

@@ -11,9 +11,9 @@ Findings
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and the plan was fixed after each finding. Findings
 R1 to R26 come from the first review. R27 to R31 come from a second review of
-the fixed plan. No test or model has run yet, so every test below is marked
-planned. The table gives each finding with its failing case, severity, fix and
-the test or run planned for it.
+the fixed plan, and R32 to R35 from the runs that followed. The table gives
+each finding with its failing case, severity, fix and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +41,8 @@ the test or run planned for it.
      - high
      - Beat queue after the accept decision, four segments per slot, a dense
        beat split over several slots. Only malformed TLPs are dropped, with
-       their credits returned. The queue depth is an open point of the
-       derivations.
+       their credits returned. The queue depth of 8 beats holds against the
+       header caps of R33, as the derivations show.
      - Back-to-back flits packed with 3-DW and 4-DW reads up to the granted
        credits, every TLP delivered once and every credit returned (planned).
    * - R3
@@ -65,10 +65,12 @@ the test or run planned for it.
      - A credit bound that charges a line to every header-only TLP caps reads
        by the non-posted line region instead of the header region.
      - medium
-     - Lines bounded by D/8 + min(H, D). With the grant order of the
-       specification the NP class still settles at 8 headers, as the
-       derivations show, so reads alone keep 8 outstanding.
-     - Reads-only run that reaches the advertised NPH limit (planned).
+     - Lines bounded by D/8 + min(H, D). The NP class settles at its header
+       cap of 5, as the derivations show, so reads alone keep 5 outstanding.
+     - Reads-only run that reaches the advertised NPH limit (planned). Run
+       dense checks the NPH outstanding after reset and after its reads
+       drain. It still expects 32 and finds 5 (failing), because the
+       testbench's own credit model is being brought in line with the caps.
    * - R6
      - Counters on ``hclk`` fed through pulse synchronizers lose up to two
        thirds of the corrected-flit events, which come every 1.905 ns.
@@ -299,22 +301,62 @@ the test or run planned for it.
      - Issue pipeline model with the added stage, the workload run (128 bytes
        per cycle out) and placement of the top.
    * - R33
-     - The beat queue holds 8 beats, enough for a burst of 32 minimum-size
-       TLPs, while the credit unit advertises 88 headers over the three
-       classes. A partner that packs 20 TLPs a flit overflows the queue
-       after the flits were acknowledged.
+     - The beat queue holds 8 beats, enough for a burst of 19 TLP starts,
+       while the credit unit advertised 88 headers over the three classes. A
+       partner that packs 20 TLPs a flit overflows the queue after the flits
+       were acknowledged.
      - high
-     - Open: either a deeper queue (22 beats by the derivation) or a cap on
-       the headers outstanding over all classes, each with its cost in the
-       flit check's area or the link's header credits.
-     - Runs seqwrap, credits and reset with full packing, and the queue's
-       overflow assertion (failing).
+     - Fixed. Caps on the outstanding header credits of each class in the
+       credit unit, 9 posted, 5 non-posted and 5 completion, so that at most
+       19 TLP starts are outstanding, with an assertion on each cap. No header
+       credit is granted while the flit check reports a backlog in the beat
+       queue, so credits returned within a burst no longer let more TLP
+       starts through, and an assertion checks the hold. The queue keeps 8
+       beats and absorbs the 4 extra slots of 19 starts. A backlog holds the
+       header credits until it drains, which the link rate of the MAC
+       interface ensures.
+     - The beat queue's overflow assertion and the credit unit's cap and
+       hold assertions in every run. None fires in the ten runs, and the
+       backlog reaches 3 beats at most. A directed burst on the flit check
+       alone, with a NOP DW at the start of each beat, keeps the queue within
+       its 8 entries with 19 TLP starts (4 extra slots) and overflows it with
+       20 (5 extra slots). The burst is not part of the testbench runs. In
+       seqwrap the testbench sends faster than the link rate, so the header
+       credits stay held for most of the run, as the derivations give. Its
+       idle-credit check fails in nine runs (see R34).
    * - R34
      - A burst of header-only posted writes or completions moves credit from
        headers to data for good, because the grant rule raises data credits
        while the bound holds: posted headers fell to 1 to 3 with 484 to 496
        data credits outstanding.
      - medium
-     - Open: a rule for which grant goes first, or a cap on data credits per
-       header, to be settled in the specification.
-     - Seen in the bench's credit monitor; no check fails on it yet.
+     - A data grant leaves room for the lines of a full header allowance,
+       ceil((D + 8)/8) + min(cap, D + 8) within the free lines, so header-only
+       TLPs take no line that H needs to return to its cap.
+     - The testbench's credit monitor in every run and its idle-credit check
+       at the end of each run. The check fails in runs workload, errors,
+       seqwrap, tlpformat, dense, ordering, credits, reset and reset_sweep
+       (failing). The testbench's own credit model still grants without the
+       header caps and the NP data hold, and it is being brought in line.
+   * - R35
+     - Both partitions overflow at global route in their outlines. The flit
+       check asked for 96% of the derated M2 to M6 capacity (M4 107%, M6
+       114%) and the bank 76%, with a 15.5 um column between two facing
+       pin edges of about 520 pins each. Wire by its driving register showed
+       the flit check's check tree (about 250 mm), its ``mac_`` inputs, which
+       entered on half the south edge and fanned out over all of it (about
+       200 mm), and the two beat copies (about 300 mm, inherent).
+     - high
+     - Flit check: the check tree summed by 64-bit slices of the beat and
+       joined with their neighbours, so each slice sits beside its input bits
+       and only 112 sums cross the partition; the second tree register
+       dropped; ``mac_`` pins on every sixth M5 track across the whole south
+       edge; M6 power straps at twice the pitch. Bank: four logic columns,
+       one for each pin edge of a macro row, the beat segment moved up to
+       start at 25 um, and the header regfiles spread 55 um apart below the
+       north row. This changes the bank floorplan of the plan, which had
+       three columns.
+     - Global route of every partition, with the congestion check in CI;
+       detailed route and the sign-off routing and DRC checks. The reworked
+       check tree was proved equal to the one before it by a combinational
+       equivalence check of the two RTL versions (ABC, cec).

@@ -75,6 +75,11 @@ partner's read completion boundary and the request's address) and the largest
 total data credits those completions can take, each completion's data rounded
 up to whole 16-byte units.
 
+At most 5 completion headers are outstanding, so every non-posted request of
+the transmit layer must need at most 5 completions, or it never fits below
+``txl_fc_cplh``. A read of at most 256 bytes with a 64-byte read completion
+boundary needs at most ceil(256/64) + 1 = 5.
+
 ``txl_cpl_`` reports every completion that is issued to the fabric or popped as
 a discard, in class order. For each report the transmit layer charges one
 header and ``txl_cpl_dcred`` data credits to the request with that tag. At the

@@ -148,7 +148,8 @@ MAC beats
 
 A beat is taken at a rising ``clk`` edge with ``mac_valid`` = 1. Beat 1 of a
 flit follows its beat 0 in the next cycle, and the next flit may start in the
-cycle after a beat 1 or later. Any other order is a framing error.
+cycle after a beat 1 or later. Any other order is a framing error. The beats
+must not exceed the link rate (specification, Beats and bytes).
 
 Fabric channel
 --------------
@@ -171,7 +172,10 @@ The ``txl_fc_`` limits are 0 from reset and first rise at E6 of the release
 sequence. They then grow one step per class and cycle to the steady-state
 limits given in the derivations. A link partner that sends as soon as it sees
 a credit has its first TLP beat taken at E7 at the earliest. Each limit
-changes by at most one header credit or 8 data credits per cycle.
+changes by at most one header credit or 8 data credits per cycle. A header
+limit never exceeds the TLPs of its class received in accepted flits by more
+than the cap of the class, and no header limit rises while the beat queue of
+the flit check has a backlog (specification, Flow-control credits).
 
 AHB transfers
 -------------
@@ -279,7 +283,7 @@ Commit of a header and the refresh read of the same slot        the refresh retu
 Payload read and write of one group in one cycle                the read is served, the write waits in the skid
 Fabric credit return and TLP start of one class in one cycle    both apply (count + return - start)
 Split (take) or pop and a flow-control grant of one class       all apply, and older counts only make the checks stricter
-Header and data grant of one class in one cycle                 both apply, the data check uses the header count after the header grant
+Header and data grant of one class in one cycle                 both apply, the data check does not depend on the header grant
 Eligible heads of several classes                               round robin among the classes
 A head ordered by the bank's mark and not by the top's compare  eligible, either suffices
 ==============================================================  ==========================================================================

@@ -151,6 +151,11 @@ backpressure. A beat 1 without a beat 0 in the previous cycle, or a beat 0 not
 followed by beat 1, is a framing error. The partial flit is then dropped and
 counted as a CRC failure.
 
+The MAC must deliver flits at no more than the link rate of 128 GB/s, while a
+beat in every cycle would be 134.4 GB/s. Every 21 consecutive cycles must
+therefore hold at least one cycle without a beat. The beat queue relies on
+these cycles to drain (derivations, Beat queue depth).
+
 The bytes of a flit are allocated as follows.
 
 ==========  ======================================================================
@@ -398,7 +403,9 @@ parses its DW0, the flit check reports the TLP start to the top on
 ``beat_take_class[2k+:2]``, ``beat_take_stored[k]`` (0 for malformed),
 ``beat_take_bank[2k+:2]``, ``beat_take_lines[3k+:3]`` and
 ``beat_take_dcred[9k+:9]``. The data credits are ceil(Length/4) for a TLP with
-data and 0 otherwise.
+data and 0 otherwise. ``beat_take_backlog`` is 1 while a beat waits in the beat
+queue because a beat before it took a second slot. It is registered one cycle
+behind the queue.
 
 Bank storage
 ------------
@@ -560,18 +567,40 @@ H = granted headers - received headers and D = granted data - received data,
 where a TLP is received when it is reported on ``beat_take_*``. Each bank's
 free header slots and lines per class are taken at split and freed at pop.
 
-Per class and cycle, one header credit is granted when H + 1 <= min over banks
-of free headers and ceil(D/8) + min(H + 1, D) <= min over banks of free lines.
-In the same cycle 8 data credits (one line) are granted when
-ceil((D + 8)/8) + min(H', D + 8) <= min over banks of free lines, where H' is H
-after this cycle's header grant. For NP the data credits outstanding are also
-held to 8 (one line), so that a stream of reads reaches the full NPH
-allocation of 32. The checks are made from registered counts that may be a few
-cycles old. A take or a pop in the same cycle as a grant is applied with it,
-and neither can break the bound, because a take is subtracted from the free
-space no later than its credits from H and D, and a late pop only makes the
-checks stricter. The limits reached after reset are derived in the
-derivations.
+Each class has a fixed cap on its outstanding header credits, 9 for P and 5
+each for NP and Cpl. Per class and cycle, one header credit is granted when
+H + 1 <= cap, H + 1 <= min over banks of free headers and
+ceil(D/8) + min(H + 1, D) <= min over banks of free lines. In the same cycle
+8 data credits (one line) are granted when
+ceil((D + 8)/8) + min(cap, D + 8) <= min over banks of free lines. For NP the
+data credits outstanding are also held to 8 (one line). The checks are made
+from registered counts that may be a few cycles old. A take or a pop in the
+same cycle as a grant is applied with it, and neither can break the bound,
+because a take is subtracted from the free space no later than its credits
+from H and D, and a late pop only makes the checks stricter. The limits
+reached after reset are derived in the derivations.
+
+No header credit is granted in any class while ``beat_take_backlog`` is 1.
+The TLP starts that reach the splitter while the beat queue has a backlog are
+then those outstanding when it began, at most the sum of the caps, 19. A
+backlog drains only in cycles that bring no beat to the queue. The cycles
+without a beat that the link rate leaves (Beats and bytes) drain every backlog,
+and the header grants then resume (derivations, Beat queue depth).
+
+The caps are set per class rather than as one shared cap, so that credits that
+the link partner holds unused in one class can never starve another class. The
+data grant always leaves room for the lines of a full header allowance. A burst
+of header-only TLPs takes no lines, so H returns to its cap as soon as header
+slots are free, and header credit can never turn into data credit.
+
+The caps limit throughput when the credit loop is long, because no more than
+9 posted, 5 non-posted and 5 completion headers can be outstanding. A class
+reaches the full rate only when a credit returns to the link partner within
+the time that its outstanding TLPs take on the link. Nine posted writes of 256
+bytes are 2.25 KB, which is 18 cycles at 128 bytes per cycle (17.1 ns), so full
+input rate needs a credit loop of at most 18 cycles, from the partner sending
+a TLP to seeing its credit again. Five completions of 256 bytes need a loop of
+at most 10 cycles, and smaller TLPs need a shorter loop in proportion.
 
 The bank of a TLP follows the count of stored TLPs of every class, so the link
 partner can steer any outstanding TLP to any bank by sending TLPs of other
@@ -683,11 +712,13 @@ chain segment faces the top logic. The unused beat outputs of the outer banks
 stay open.
 
 In a bank the eight payload macros stand in two rows along the north and south
-edges, in back-to-back pairs set in from both side edges. Their pin edges face
-three full-height logic columns, at the inner edge, between the pairs and at
-the outer edge. No macro blocks M4 at either side edge. The three header
-register files sit in the middle region near the summary and pop logic on the
-north side. Macros are placed R0 or MY only, because their pins are on M4.
+edges, set in from both side edges. In each row the first macro faces its pins
+west, the middle two stand back to back with their pins outward and the last
+faces east, so that every pin edge has a full-height logic column of its own
+(15, 13.5, 13.5 and 13.5 um from the inner edge). No macro blocks M4 at either
+side edge. The three header register files stand 55 um apart in the middle
+region, 22 um below the north row, near the summary and pop logic. Macros are
+placed R0 or MY only, because their pins are on M4.
 
 Only M7 is free to the top above the partitions, running north-south. Every
 other east-west top net (``txl_``, ``ahb_``, scan, resets, the head and pop buses,

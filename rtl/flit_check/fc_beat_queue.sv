@@ -16,7 +16,9 @@ module fc_beat_queue (
   output logic          head_valid,
   output logic [1023:0] head_data,
   output logic          head_beat1,
-  output logic          head_null
+  output logic          head_null,
+
+  output logic          backlog
 );
 
   // Beat 0 of a flit always sits in an even entry and beat 1 in the odd entry
@@ -33,6 +35,11 @@ module fc_beat_queue (
   logic          room_q;
   logic          room;
   logic [7:0]    entry_gclk;
+  logic          commit_q;
+  logic          commit_before_q;
+  logic [1:0]    last_pair;
+  logic [7:0]    fresh;
+  logic          waiting;
 
   assign room = ~used_q[{tail_q, 1'b0}] & ~used_q[{tail_q, 1'b1}];
 
@@ -100,6 +107,38 @@ module fc_beat_queue (
           head_select_q[c] <= {head_select_q[c][6:0], head_select_q[c][7]};
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Backlog
+  // --------------------------------------------------------------------------
+  // Without a hold, beat 0 of a flit is popped in the cycle after its commit
+  // and beat 1 in the cycle after that. Any other entry in use is a beat that
+  // waits behind a hold. Commits are at least two cycles apart.
+  assign last_pair = tail_q - 2'd1;
+
+  always_comb begin
+    fresh = 8'h00;
+    if (commit_q) begin
+      fresh[{last_pair, 1'b0}] = 1'b1;
+      fresh[{last_pair, 1'b1}] = 1'b1;
+    end else if (commit_before_q) begin
+      fresh[{last_pair, 1'b1}] = 1'b1;
+    end
+  end
+
+  assign waiting = |(used_q & ~fresh);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      commit_q        <= 1'b0;
+      commit_before_q <= 1'b0;
+      backlog         <= 1'b0;
+    end else begin
+      commit_q        <= commit;
+      commit_before_q <= commit_q;
+      backlog         <= waiting;
     end
   end
 

@@ -34,6 +34,7 @@ module flit_check
   output logic [7:0]                beat_take_bank,
   output logic [11:0]               beat_take_lines,
   output logic [35:0]               beat_take_dcred,
+  output logic                      beat_take_backlog,
 
   output logic [15:0]               status_flags,
   input  logic [15:0]               status_clear,
@@ -244,7 +245,8 @@ module flit_check
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_beat1  (head_beat1),
-    .head_null   (head_null)
+    .head_null   (head_null),
+    .backlog     (beat_take_backlog)
   );
 
   // --------------------------------------------------------------------------

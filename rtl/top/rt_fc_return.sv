@@ -15,6 +15,7 @@ module rt_fc_return
   input  logic [7:0]  beat_take_bank,
   input  logic [11:0] beat_take_lines,
   input  logic [35:0] beat_take_dcred,
+  input  logic        beat_take_backlog,
 
   // pops of the issue unit
   input  logic        pop_valid,
@@ -45,6 +46,16 @@ module rt_fc_return
   // Any of them may land in any bank, so the bound must fit the smallest free
   // space of the class over the four banks, and H the smallest number of free
   // header slots.
+  //
+  // H is also held to a fixed cap per class, so that at most 19 TLP starts
+  // are in flight towards the beat queue. A data step must leave room for
+  // the lines of a full header allowance, ceil(D/8) + min(cap, D), so that
+  // header-only TLPs can never turn header credit into data credit.
+  //
+  // No header credit is granted while the beat queue has a backlog. The
+  // gate acts three cycles after the hold that starts the backlog, before
+  // a TLP taken in that hold can lower H, so the TLP starts that reach the
+  // walk until the backlog is gone are those outstanding at the hold.
 
   localparam int H_BITS  = 7;
   localparam int D_BITS  = 11;
@@ -53,9 +64,11 @@ module rt_fc_return
   localparam int N_BITS  = 12;
 
   localparam int HDR_REGION  [CLASSES] = '{HDR_REGION_P, HDR_REGION_NP, HDR_REGION_CPL};
+  localparam int HDR_CAP     [CLASSES] = '{9, 5, 5};
   localparam int LINE_REGION [CLASSES] = '{LINE_REGION_P, LINE_REGION_NP, LINE_REGION_CPL};
 
   logic               reset_q;
+  logic               backlog_q;
 
   logic [3:0]         take_valid_q;
   logic [1:0]         take_class_q  [4];
@@ -97,7 +110,6 @@ module rt_fc_return
   logic [3:0]         room_q     [CLASSES];
   logic [3:0]         fit_hdr_q  [CLASSES];
   logic [3:0]         fit_data_q [CLASSES];
-  logic [3:0]         fit_both_q [CLASSES];
   logic [3:0]         cap        [CLASSES];
   logic [11:0]        granted_hdr_q  [CLASSES];
   logic [12:0]        granted_steps_q [CLASSES];
@@ -112,9 +124,11 @@ module rt_fc_return
   always_ff @(posedge clk) begin
     if (reset_q) begin
       take_valid_q <= '0;
+      backlog_q    <= 1'b0;
       pop_valid_q  <= 1'b0;
     end else begin
       take_valid_q <= beat_take_valid;
+      backlog_q    <= beat_take_backlog;
       pop_valid_q  <= pop_valid;
     end
   end
@@ -229,14 +243,18 @@ module rt_fc_return
     logic [N_BITS-1:0]  lines_now;
     logic [N_BITS-1:0]  hdr_now;
     logic [N_BITS-1:0]  data_now;
-    logic [N_BITS-1:0]  hdr_sum  [5];
-    logic [N_BITS-1:0]  data_sum [3];
+    logic [N_BITS-1:0]  hdr_sum     [3];
+    logic [N_BITS-1:0]  data_sum    [3];
+    logic [N_BITS-1:0]  reserve_sum [2];
     logic [FH_BITS-1:0] slots_min;
     logic [FL_BITS-1:0] lines_min;
     logic [N_BITS-1:0]  slots_bound;
     logic [N_BITS-1:0]  lines_bound;
-    logic [4:0]         hdr_fit;
+    logic [2:0]         hdr_fit;
     logic [2:0]         data_fit;
+    logic [1:0]         reserve_fit;
+    logic [1:0]         slots_fit;
+    logic [1:0]         hdr_cap_fit;
     logic [1:0]         room;
 
     // lines of the data credits, rounded up
@@ -261,9 +279,10 @@ module rt_fc_return
     assign slots_bound = N_BITS'(slots_min);
     assign lines_bound = N_BITS'(lines_min);
 
-    // ceil(D/8) + H + j, and ceil(D/8) + D + 9m (a data step adds one line and 8 credits)
-    for (genvar j = 0; j < 5; j++) begin : g_hdr_sum
-      assign hdr_sum[j] = lines_now + hdr_now + N_BITS'(j);
+    // ceil(D/8) + H + 1 + j, ceil(D/8) + D + 9m and ceil(D/8) + 1 + s + cap
+    // (a data step adds one line and 8 credits)
+    for (genvar j = 0; j < 3; j++) begin : g_hdr_sum
+      assign hdr_sum[j] = lines_now + hdr_now + N_BITS'(1 + j);
       assign hdr_fit[j] = hdr_sum[j] <= lines_bound;
     end
 
@@ -272,8 +291,15 @@ module rt_fc_return
       assign data_fit[m] = data_sum[m] <= lines_bound;
     end
 
+    for (genvar s = 0; s < 2; s++) begin : g_reserve_sum
+      assign reserve_sum[s] = lines_now + N_BITS'(1 + s + HDR_CAP[c]);
+      assign reserve_fit[s] = reserve_sum[s] <= lines_bound;
+    end
+
     for (genvar k = 0; k < 2; k++) begin : g_room
-      assign room[k] = hdr_now + N_BITS'(1 + k) <= slots_bound;
+      assign slots_fit[k]   = hdr_now + N_BITS'(1 + k) <= slots_bound;
+      assign hdr_cap_fit[k] = hdr_now + N_BITS'(1 + k) <= N_BITS'(HDR_CAP[c]);
+      assign room[k]        = slots_fit[k] & hdr_cap_fit[k];
     end
 
     // Non-posted data credits are held to one step outstanding.
@@ -301,13 +327,11 @@ module rt_fc_return
         room_q[c]     <= '0;
         fit_hdr_q[c]  <= '0;
         fit_data_q[c] <= '0;
-        fit_both_q[c] <= '0;
       end else begin
         for (int v = 0; v < 4; v++) begin
           room_q[c][v]     <= room[v/2];
-          fit_hdr_q[c][v]  <= hdr_fit[1 + v/2 + v%2] | data_fit[v%2];
-          fit_data_q[c][v] <= hdr_fit[1 + v/2 + v%2] | data_fit[1 + v%2];
-          fit_both_q[c][v] <= hdr_fit[2 + v/2 + v%2] | data_fit[1 + v%2];
+          fit_hdr_q[c][v]  <= hdr_fit[v/2 + v%2] | data_fit[v%2];
+          fit_data_q[c][v] <= reserve_fit[v%2] | data_fit[1 + v%2];
         end
       end
     end
@@ -316,17 +340,16 @@ module rt_fc_return
   // ---------------------------------------------------------------------------
   // Grant decision
   // ---------------------------------------------------------------------------
-  // A header credit when the bound holds with H+1, then a data step when it
-  // holds with D+8 and H after that header grant.
+  // A header credit when the beat queue has no backlog and H+1 fits the cap,
+  // the slots and the line bound. A data step when the bound holds with D+8
+  // and the full cap, whatever the header grant of the same cycle.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       logic [1:0] variant;
-      logic       ok_hdr;
 
       variant       = {grant_hdr_q[c], grant_data_q[c]};
-      ok_hdr        = room_q[c][variant] & fit_hdr_q[c][variant];
-      grant_hdr[c]  = ok_hdr;
-      grant_data[c] = cap[c][variant] & (ok_hdr ? fit_both_q[c][variant] : fit_data_q[c][variant]);
+      grant_hdr[c]  = ~backlog_q & room_q[c][variant] & fit_hdr_q[c][variant];
+      grant_data[c] = cap[c][variant] & fit_data_q[c][variant];
     end
   end
 
@@ -382,6 +405,10 @@ module rt_fc_return
   for (genvar c = 0; c < CLASSES; c++) begin : g_bounds
     received_within_grant: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
       (H_BITS'(recv_hdr_q[c]) <= hdr_out_q[c]) && (D_BITS'(recv_data_q[c]) <= data_out_q[c]));
+    header_within_cap: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
+      hdr_out_q[c] <= H_BITS'(HDR_CAP[c]));
+    header_held_in_backlog: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
+      backlog_q |-> !grant_hdr[c]);
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       space_never_negative: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || pin_rst_n !== 1'b1)
         (FH_BITS'(used_slots_q[b][c]) <= free_slots_q[b][c]) && (FL_BITS'(used_lines_q[b][c]) <= free_lines_q[b][c]));

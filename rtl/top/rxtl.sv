@@ -95,6 +95,7 @@ module rxtl
   logic [7:0]                beat_take_bank;
   logic [11:0]               beat_take_lines;
   logic [35:0]               beat_take_dcred;
+  logic                      beat_take_backlog;
 
   logic [15:0]               status_flags;
   logic [15:0]               status_clear;
@@ -200,6 +201,7 @@ module rxtl
     .beat_take_bank      (beat_take_bank),
     .beat_take_lines     (beat_take_lines),
     .beat_take_dcred     (beat_take_dcred),
+    .beat_take_backlog   (beat_take_backlog),
     .status_flags        (status_flags),
     .status_clear        (status_clear),
     .status_event        (status_event),
@@ -426,25 +428,26 @@ module rxtl
   // Flow-control credit return
   // ---------------------------------------------------------------------------
   rt_fc_return u_fc_return (
-    .clk              (clk),
-    .rst_n            (top_rst_n),
-    .pin_rst_n        (rst_n),
-    .beat_take_valid  (beat_take_valid),
-    .beat_take_class  (beat_take_class),
-    .beat_take_stored (beat_take_stored),
-    .beat_take_bank   (beat_take_bank),
-    .beat_take_lines  (beat_take_lines),
-    .beat_take_dcred  (beat_take_dcred),
-    .pop_valid        (issue_valid),
-    .pop_bank         (issue_bank),
-    .pop_class        (issue_class),
-    .pop_lines        (issue_lines),
-    .txl_fc_ph        (txl_fc_ph),
-    .txl_fc_pd        (txl_fc_pd),
-    .txl_fc_nph       (txl_fc_nph),
-    .txl_fc_npd       (txl_fc_npd),
-    .txl_fc_cplh      (txl_fc_cplh),
-    .txl_fc_cpld      (txl_fc_cpld)
+    .clk               (clk),
+    .rst_n             (top_rst_n),
+    .pin_rst_n         (rst_n),
+    .beat_take_valid   (beat_take_valid),
+    .beat_take_class   (beat_take_class),
+    .beat_take_stored  (beat_take_stored),
+    .beat_take_bank    (beat_take_bank),
+    .beat_take_lines   (beat_take_lines),
+    .beat_take_dcred   (beat_take_dcred),
+    .beat_take_backlog (beat_take_backlog),
+    .pop_valid         (issue_valid),
+    .pop_bank          (issue_bank),
+    .pop_class         (issue_class),
+    .pop_lines         (issue_lines),
+    .txl_fc_ph         (txl_fc_ph),
+    .txl_fc_pd         (txl_fc_pd),
+    .txl_fc_nph        (txl_fc_nph),
+    .txl_fc_npd        (txl_fc_npd),
+    .txl_fc_cplh       (txl_fc_cplh),
+    .txl_fc_cpld       (txl_fc_cpld)
   );
 
   // ---------------------------------------------------------------------------
