@@ -126,8 +126,10 @@ data limit by 8 in the same cycle as long as both fit. From reset the header
 limits grow to their caps, and the free header slots never bind. The data
 limits grow until the lines charged for a full header allowance,
 ceil(D/8) + min(cap, D), reach the free lines of the class, so D settles at
-8 x (line region - cap). The non-posted data credits are held to 8 and charge
-1 + 5 = 6 of the 16 lines, where 88 data credits would charge all 16. The
+8 x (line region - cap). The non-posted data credits stay at 8 from reset
+(a step waits until fewer than 2 are left, so they never exceed 9) and
+charge at most 2 + 5 = 7 of the 16 lines, where 88 data credits would charge
+all 16. The
 steady state with nothing consumed is given in the table below.
 
 =======  ============  ===========  =============  ==============  ======================

@@ -360,3 +360,22 @@ covers it.
        detailed route and the sign-off routing and DRC checks. The reworked
        check tree was proved equal to the one before it by a combinational
        equivalence check of the two RTL versions (ABC, cec).
+   * - R36
+     - The credit unit summed only the low 7 bits of each start's data
+       credits. A malformed posted write of 509 DW or more (Length 0 is
+       1,024 DW) counts as received with up to 256 credits, so 128 or 256
+       data credits were lost for good, and posted data sat idle at 50
+       credits with 64 lines free.
+     - medium
+     - The full 9 bits are summed (pair sums of 10 bits, class sum of 11).
+     - Run tlpformat: malformed writes of 600 and 1,024 DW, then the
+       idle-credit check.
+   * - R37
+     - A non-posted data step was granted only with no NP data credit
+       outstanding. A partner that holds 1 credit and needs 2 for a 32-byte
+       compare-and-swap waits for ever.
+     - medium
+     - A step is granted while fewer than 2 NP data credits are outstanding,
+       so NP data stays at 9 or less.
+     - The testbench's credit monitor and idle-credit check; no run sends a
+       two-credit request on one held credit yet.

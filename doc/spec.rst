@@ -572,8 +572,10 @@ each for NP and Cpl. Per class and cycle, one header credit is granted when
 H + 1 <= cap, H + 1 <= min over banks of free headers and
 ceil(D/8) + min(H + 1, D) <= min over banks of free lines. In the same cycle
 8 data credits (one line) are granted when
-ceil((D + 8)/8) + min(cap, D + 8) <= min over banks of free lines. For NP the
-data credits outstanding are also held to 8 (one line). The checks are made
+ceil((D + 8)/8) + min(cap, D + 8) <= min over banks of free lines. For NP a
+data step is granted only while fewer than 2 data credits are outstanding,
+so that NP data stays at 9 or less while a partner that holds 1 can still
+send the largest non-posted payload (32 bytes, 2 credits). The checks are made
 from registered counts that may be a few cycles old. A take or a pop in the
 same cycle as a grant is applied with it, and neither can break the bound,
 because a take is subtracted from the free space no later than its credits

@@ -82,13 +82,13 @@ module rt_fc_return
   logic [2:0]         pop_lines_q;
 
   logic [2:0]         recv_hdr      [CLASSES];
-  logic [6:0]         recv_pair     [CLASSES][2];
+  logic [9:0]         recv_pair     [CLASSES][2];
   logic [2:0]         recv_hdr_early_q [CLASSES];
-  logic [6:0]         recv_pair_q   [CLASSES][2];
+  logic [9:0]         recv_pair_q   [CLASSES][2];
   logic [2:0]         used_slots    [BANKS][CLASSES];
   logic [4:0]         used_lines    [BANKS][CLASSES];
   logic [2:0]         recv_hdr_q    [CLASSES];
-  logic [7:0]         recv_data_q   [CLASSES];
+  logic [10:0]        recv_data_q   [CLASSES];
   logic [2:0]         used_slots_q  [BANKS][CLASSES];
   logic [4:0]         used_lines_q  [BANKS][CLASSES];
   logic               freed_q       [BANKS][CLASSES];
@@ -161,7 +161,7 @@ module rt_fc_return
       for (int k = 0; k < 4; k++) begin
         if (take_valid_q[k] && take_class_q[k] == 2'(c)) begin
           recv_hdr[c]       = recv_hdr[c] + 3'd1;
-          recv_pair[c][k/2] = recv_pair[c][k/2] + take_dcred_q[k][6:0];
+          recv_pair[c][k/2] = recv_pair[c][k/2] + 10'(take_dcred_q[k]);
         end
       end
       for (int b = 0; b < BANKS; b++) begin
@@ -302,20 +302,22 @@ module rt_fc_return
       assign room[k]        = slots_fit[k] & hdr_cap_fit[k];
     end
 
-    // Non-posted data credits are held to one step outstanding.
+    // Non-posted data credits are held to about one step outstanding. A
+    // step waits until fewer than 2 are left, the credits of the largest
+    // non-posted payload, so a partner that holds 1 can always send it.
     if (c == CLASS_NP) begin : g_data_cap
-      logic data_none_q;
+      logic data_short_q;
 
       always_ff @(posedge clk) begin
         if (reset_q) begin
-          data_none_q <= 1'b0;
+          data_short_q <= 1'b0;
         end else begin
-          data_none_q <= data_out_q[c] == '0;
+          data_short_q <= data_out_q[c] < D_BITS'(2);
         end
       end
 
       for (genvar v = 0; v < 4; v++) begin : g_variant
-        assign cap[c][v] = data_none_q & (v % 2 == 0);
+        assign cap[c][v] = data_short_q & (v % 2 == 0);
       end
     end else begin : g_no_cap
       assign cap[c] = 4'b1111;
