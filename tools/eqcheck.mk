@@ -45,6 +45,18 @@ check-equiv-bad:
 	echo "check-equiv-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Last netlist of the CI layout
+# ----------------------------------------------------------------------------
+# The routed netlist where CI routes the level, else the placed one, proved
+# as the placed netlist below.
+EQ_LAYOUT_NETLIST = $(BUILD)/$(1)/$(if $(filter route,$(CI_STAGE_$(1))),5_3_route,4_place).v
+
+.PHONY: $(addprefix check-equiv-layout-,$(LEVELS))
+$(addprefix check-equiv-layout-,$(LEVELS)): check-equiv-layout-%: $$(call EQ_LAYOUT_NETLIST,$$*)
+	@EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" EQ_REMOVE_PORTS=scan_out \
+	  $(EQ_RUN) $(CHECKS)/$*/equiv_layout $* $< $(BUILD)/$*/1_synth_stages $(RTL_$*)
+
+# ----------------------------------------------------------------------------
 # Placed netlist
 # ----------------------------------------------------------------------------
 # The stitched netlist of the layout, with scan held off and the scan
