@@ -153,11 +153,12 @@ ci-mutants: ci-function
 	  echo "mutants not run: CI_MUTANTS is 0 until the testbench passes"; \
 	fi
 
-# The partitions go through global route, side by side, and the top, which
-# reads their views, through placement. Detailed routing is left out of CI
-# while both partitions overflow at global route (see the overflow check).
-CI_STAGE_flit_check ?= grt
-CI_STAGE_queue_bank ?= grt
+# The partitions go through detailed route, side by side, and the top, which
+# reads their views, through placement. The route check then fails on any
+# router DRC violation, unrouted net or negative slack that signoff/pending
+# does not list.
+CI_STAGE_flit_check ?= route
+CI_STAGE_queue_bank ?= route
 CI_STAGE_rxtl       ?= place
 
 .PHONY: $(addprefix ci-layout-,$(LEVELS))
@@ -191,7 +192,7 @@ ci-floorplan: ci-layout
 
 # A check that fails passes CI only when signoff/pending lists its target,
 # with its figure, under a key without a colon.
-NETLIST_CHECKS := slvt xprop equiv scan spares overflow
+NETLIST_CHECKS := slvt xprop equiv-layout scan spares overflow route
 
 ci-netlists: ci-layout
 	@for check in $(NETLIST_CHECKS); do \
@@ -212,7 +213,7 @@ ci-bad-cases: ci-layout
 # The partitions go to GDS and their hand-off views, the top, which reads
 # them, as far as its flow goes; then the command runs at every level and the
 # own checks follow. Every step runs, and any failure fails the target.
-SIGNOFF_CHECKS := check-netlists check-spares check-overflow check-floorplan flat-timing ir-sum
+SIGNOFF_CHECKS := check-netlists check-spares check-overflow check-route check-floorplan flat-timing ir-sum
 
 signoff:
 	@failed=0; \

@@ -185,9 +185,53 @@ check-overflow-bad: | $(CHECKS)
 	grep '^FAIL overflow' $(CHECKS)/overflow_bad.log && echo "check-overflow-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Reads the route stage's log: its count of router DRC violations and
+# unrouted nets, and the setup and hold slack of every corner on the flow's
+# extraction. Any violation, unrouted net or negative slack fails, and so
+# does a log that lacks one of these lines.
+ROUTE_LOG = $(BUILD)/$(1)/logs/route.log
+
+.PHONY: check-route check-route-bad $(addprefix check-route-,$(LEVELS))
+check-route: $(addprefix check-route-,$(SELECTED))
+
+$(addprefix check-route-,$(LEVELS)): check-route-%:
+	@log=$(or $(ROUTE_LOG_FILE),$(call ROUTE_LOG,$*)); \
+	if [ ! -f "$$log" ]; then echo "FAIL route $*: no route log $$log"; exit 1; fi; \
+	awk -v level=$* ' \
+	  /^route: [0-9]+ DRC violations, [0-9]+ unrouted nets/ { drc = $$2; unrouted = $$5; counted = 1 } \
+	  $$1 == "route" && NF == 6 && $$3 ~ /^-?[0-9.]+$$/ { \
+	    corners++; \
+	    if ($$3 < setup || corners == 1) setup = $$3; \
+	    if ($$5 < hold || corners == 1) hold = $$5 } \
+	  END { \
+	    if (!counted) { print "FAIL route " level ": no violation count in the log"; exit 1 } \
+	    if (!corners) { print "FAIL route " level ": no slack lines in the log"; exit 1 } \
+	    printf "FIGURE router_drc_violations %d\nFIGURE unrouted_nets %d\n", drc, unrouted; \
+	    printf "FIGURE setup_wns_ps %.1f\nFIGURE hold_wns_ps %.1f\n", setup, hold; \
+	    failed = 0; \
+	    if (drc > 0) { print "FAIL route " level ": " drc " router DRC violations"; failed = 1 } \
+	    if (unrouted > 0) { print "FAIL route " level ": " unrouted " unrouted nets"; failed = 1 } \
+	    if (setup < 0) { print "FAIL route " level ": setup WNS " setup " ps"; failed = 1 } \
+	    if (hold < 0) { print "FAIL route " level ": hold WNS " hold " ps"; failed = 1 } \
+	    if (!failed) print "PASS route " level; \
+	    exit failed }' "$$log"
+
+check-route-bad: | $(CHECKS)
+	@if $(MAKE) --no-print-directory check-route-queue_bank ROUTE_LOG_FILE=tests/cases/route_bad.log \
+	    > $(CHECKS)/route_bad.log 2>&1; then \
+	  cat $(CHECKS)/route_bad.log; echo "check-route-bad: the bad case passed"; exit 1; \
+	fi; \
+	for item in "router DRC violations" "unrouted nets" "setup WNS" "hold WNS"; do \
+	  grep -q "^FAIL route .*$$item" $(CHECKS)/route_bad.log || { echo "check-route-bad: no failure on $$item"; exit 1; }; \
+	done; \
+	echo "check-route-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All netlist checks, and their bad cases
 # ----------------------------------------------------------------------------
 .PHONY: check-netlists check-bad-cases
 check-netlists: check-slvt check-xprop check-equiv check-scan
 
-check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad check-spares-bad check-overflow-bad flat-timing-bad ir-sum-bad
+check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad check-spares-bad check-overflow-bad check-route-bad flat-timing-bad ir-sum-bad
