@@ -24,7 +24,9 @@ set clock_routing_layer M4
 # macro and 13.5 um at the outer edge. With two pin edges in one 15.5 um
 # column between the pairs, that column had overflowed at global route.
 # The header regfiles stand 55 um apart in the band between the rows, 22 um
-# below the north row, each with its own pin column.
+# below the north row, each with its own pin column. Their pins are small
+# squares, so the regfiles sit on the M4 track grid and on a multiple of
+# 0.108 um, or the router finds no access point.
 # Names are matched as glob patterns against the instance names, in the
 # order of a sort, so that the RTL's hierarchy names may change.
 set macro_halo          2.0
@@ -34,7 +36,7 @@ set macro_rows {
     {17.172  155.664 R0} {63.936  155.664 R0} {97.186  155.664 MY} {143.964 155.664 MY}
   }
   fakeregfile_128x64 {
-    {36.018  100.068 R0} {91.098  100.068 R0} {146.178 100.068 R0}
+    {36.072  100.080 R0} {91.044  100.080 R0} {146.232 100.080 R0}
   }
 }
 
