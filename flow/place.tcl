@@ -38,8 +38,12 @@ set_max_fanout 32 [current_design]
 
 # A partition's outputs are driven strongly at their pins, so that its
 # abstract shows the top a sharp edge (the top's repair can't reach inside).
+# Every port of a partition gets a buffer at its pin. Sign-off drives a
+# partition's inputs weakly, and an unbuffered input had driven 37 fF of its
+# own wire across the bank, 144 ps late.
 if {$level ne "rxtl"} {
   set_max_transition 80 [all_outputs]
+  buffer_ports -inputs -outputs
 }
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
