@@ -16,10 +16,12 @@ set grt_repair_timing         [dict get {flit_check 0 queue_bank 1 rxtl 1} $leve
 # ------------------------------------------------------------------------------
 # Detailed route and fill
 # ------------------------------------------------------------------------------
-set droute_end_iter           64
-# Both partitions overflow at global route in this outline, so the router is
-# given a wall-time bound and the markers it leaves are counted.
-set droute_time_limit         2400
+# The router is bounded by its count of passes, which always ends a pass.
+# A wall-time bound that stopped the flit check in the middle of its tenth
+# pass left 9,344 violations and 8,250 wiring faults, where the whole pass
+# had left about 1,100. The time bound stays only as a guard.
+set droute_end_iter           [dict get {flit_check 12 queue_bank 24 rxtl 24} $level]
+set droute_time_limit         4800
 # Fillers of each threshold flavour, since a gap takes the implant of its
 # neighbours.
 set fill_cells                {}
