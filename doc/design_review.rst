@@ -11,9 +11,9 @@ Findings
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and the plan was fixed after each finding. Findings
 R1 to R26 come from the first review. R27 to R31 come from a second review of
-the fixed plan, and R32 to R35 from the runs that followed. The table gives
+the fixed plan, and R32 to R37 from the runs that followed. The table gives
 each finding with its failing case, severity, fix and the test or run that
-covers it.
+covers it. A test marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,7 @@ covers it.
      - Head and successor reported per class, refresh within 4 cycles, order
        kept by stamps instead of age compares.
      - Workload run of 128-, 256- and 512-byte posted writes and completions
-       with ``out_bytes_per_cycle`` at 128 (planned). Issue pipeline model
-       (planned).
+       with ``out_bytes_per_cycle`` at 128. Issue pipeline model.
    * - R2
      - A beat of ten 3-DW reads passes the CRC and is acknowledged, and the six
        reads beyond the first four are dropped. They never complete and their
@@ -44,14 +43,14 @@ covers it.
        their credits returned. The queue depth of 8 beats holds against the
        header caps of R33, as the derivations show.
      - Back-to-back flits packed with 3-DW and 4-DW reads up to the granted
-       credits, every TLP delivered once and every credit returned (planned).
+       credits, every TLP delivered once and every credit returned.
    * - R3
      - A read waits for non-posted fabric credits while 1,024 posted writes
        pass it. The age compare wraps and the read waits about 4 us more.
      - medium
      - Stamps per class. The sticky bit per head proposed first was not
        enough, see R27.
-     - The test of R27 (planned).
+     - The test of R27.
    * - R4
      - A bank streams one TLP's lines from a payload group while another TLP's
        lines complete into the same group. The group is single-port, the MAC
@@ -60,25 +59,22 @@ covers it.
      - Reads have priority and writes wait in a skid buffer. Its size was
        corrected by R30.
      - Full-rate input and output with a scoreboard on every payload byte, and
-       the skid assertion (planned).
+       the skid assertion.
    * - R5
      - A credit bound that charges a line to every header-only TLP caps reads
        by the non-posted line region instead of the header region.
      - medium
      - Lines bounded by D/8 + min(H, D). The NP class settles at its header
        cap of 5, as the derivations show, so reads alone keep 5 outstanding.
-     - Reads-only run that reaches the advertised NPH limit (planned). Run
-       dense checks the NPH outstanding after reset and after its reads
-       drain. It still expects 32 and finds 5 (failing), because the
-       testbench's own credit model is being brought in line with the caps.
+     - Run dense checks that the NPH outstanding reaches its cap of 5 after
+       reset and again after its reads drain.
    * - R6
      - Counters on ``hclk`` fed through pulse synchronizers lose up to two
        thirds of the corrected-flit events, which come every 1.905 ns.
      - high
      - Event counters on ``clk`` beside their sources, read through a snapshot
        handshake.
-     - A correctable error in every flit, CNT_CORRECTED equal to the flits sent
-       (planned).
+     - A correctable error in every flit, CNT_CORRECTED equal to the flits sent.
    * - R7
      - With ``hresetn`` through a synchronizer, the first NONSEQ after release
        is completed OKAY by a slave still in reset. On ``clk`` a beat or credit
@@ -89,7 +85,7 @@ covers it.
        the neighbours reset with ``rst_n``.
      - Each reset alone in mid-traffic, an AHB access in the first cycle after
        ``hresetn``, the first beat and credit at E4, resets at minimum length
-       from a random start state and in each cycle of a crossing (planned).
+       from a random start state and in each cycle of a crossing.
    * - R8
      - Flit 100 fails and flits 101 to 104 arrive before the Nak leaves.
        Accepting them shifts every later number, and Naking each asks for five
@@ -97,16 +93,16 @@ covers it.
      - high
      - NAK_SCHEDULED drops later flits without another Nak until E arrives.
        Only payload flits take numbers, compared on the ring.
-     - Replay model with 2-bit numbers (planned). One corrupted flit, good
+     - Replay model with 2-bit numbers. One corrupted flit, good
        flits, then replay, with one Nak, no loss, no duplicate and the wrap
-       reached (planned).
+       reached.
    * - R9
      - A bank of 62,000 cells at 128-byte lines would pick 64 as nearer the
        estimate and halve the drain rate.
      - high
      - ``LINE_BYTES`` stays 128 unless a level exceeds what sign-off runs in one
        level. An estimate that is off corrects the planned size.
-     - Cell counts of the first synthesis recorded with the runs (planned).
+     - Cell counts of the first synthesis recorded with the runs.
    * - R10
      - About 0.31 W on 0.18 mm\ :sup:`2` through thin M9 with bumps 50 um apart
        drops about 1.4% in the top against a 1.0% share.
@@ -139,14 +135,14 @@ covers it.
      - Macros set in from the edge, a logic column at the edge, pins up to one
        per track on M4 and M6, no M6 straps in the pin zones. The derivations
        count 2,387 pins per side edge.
-     - Pin access and global-route overflow at the first floorplan (planned).
+     - Pin access and global-route overflow at the first floorplan.
    * - R14
      - With scan enable held by case analysis, the ICG passes no edge in the
        timer, so shift hold behind gates is not repaired.
      - medium
      - The flow leaves ``scan_en`` and ``test_mode`` free, only the sign-off
        modes hold them.
-     - Shift-mode timing at FF in sign-off (planned).
+     - Shift-mode timing at FF in sign-off.
    * - R15
      - A signal wire on M1 cannot change in a respin of V1 and above.
      - medium
@@ -157,15 +153,15 @@ covers it.
        SRAM has only a stub.
      - medium
      - Own models of both macros from their Liberty and LEF pins.
-     - Testbench and gate simulation on the own models (planned).
+     - Testbench and gate simulation on the own models.
    * - R17
      - The partner's Ack flits carry its acknowledgement in the sequence field
        with an implicit own number, and a check against E Naks them. After 1023
        comes 1.
      - high
      - The flit-mode rules restated in the specification.
-     - Replay model (planned). Runs with Ack flits, NOP flits inside a
-       spanning TLP and a wrap past 1023 (planned).
+     - Replay model. Runs with Ack flits, NOP flits inside a
+       spanning TLP and a wrap past 1023.
    * - R18
      - UpdateFC DLLPs and the partner's Acks in the DLP bytes go nowhere, and a
        nullified TLP spanning two flits is issued.
@@ -173,8 +169,7 @@ covers it.
      - ``txl_dlp_`` carries the DLP bytes of every good flit. Store and forward,
        nullified TLPs discarded with their credits returned, EP kept.
      - DLP bytes of every good flit checked, a nullified spanning TLP never
-       issued and its credits returned, a poisoned TLP issued with EP
-       (planned).
+       issued and its credits returned, a poisoned TLP issued with EP.
    * - R19
      - Popping bank 0 at t and bank 1 at t+1 puts two lines on bank 1's output
        register in one cycle.
@@ -188,7 +183,7 @@ covers it.
      - medium
      - The refresh bypasses a same-cycle write, fixed refresh latency, commit
        latency covering the skid wait.
-     - Issue pipeline model with a commit and a refresh of one slot (planned).
+     - Issue pipeline model with a commit and a refresh of one slot.
        A header arriving into a queue being popped (planned).
    * - R21
      - A 512-byte TLP whose second flit is Naked is in neither the outstanding
@@ -320,10 +315,11 @@ covers it.
        backlog reaches 3 beats at most. A directed burst on the flit check
        alone, with a NOP DW at the start of each beat, keeps the queue within
        its 8 entries with 19 TLP starts (4 extra slots) and overflows it with
-       20 (5 extra slots). The burst is not part of the testbench runs. In
-       seqwrap the testbench sends faster than the link rate, so the header
-       credits stay held for most of the run, as the derivations give. Its
-       idle-credit check fails in nine runs (see R34).
+       20 (5 extra slots); that burst is not part of the testbench runs.
+       Run dense sends the derivation's pattern of NOP-led beats followed by
+       NOP payload flits at the link rate and checks that no header limit
+       rises while the backlog lasts; it reaches 6 of the 8 entries. Every
+       run sends at the link rate, at most 20 beats in a row.
    * - R34
      - A burst of header-only posted writes or completions moves credit from
        headers to data for good, because the grant rule raises data credits
@@ -333,11 +329,10 @@ covers it.
      - A data grant leaves room for the lines of a full header allowance,
        ceil((D + 8)/8) + min(cap, D + 8) within the free lines, so header-only
        TLPs take no line that H needs to return to its cap.
-     - The testbench's credit monitor in every run and its idle-credit check
-       at the end of each run. The check fails in runs workload, errors,
-       seqwrap, tlpformat, dense, ordering, credits, reset and reset_sweep
-       (failing). The testbench's own credit model still grants without the
-       header caps and the NP data hold, and it is being brought in line.
+     - Run credits opens with 200 messages and 200 header-only completions
+       packed densely and checks that posted and completion headers come
+       back to their caps. The credit monitor in every run and the
+       idle-credit check at the end of each run.
    * - R35
      - Both partitions overflow at global route in their outlines. The flit
        check asked for 96% of the derated M2 to M6 capacity (M4 107%, M6
@@ -377,5 +372,7 @@ covers it.
      - medium
      - A step is granted while fewer than 2 NP data credits are outstanding,
        so NP data stays at 9 or less.
-     - The testbench's credit monitor and idle-credit check; no run sends a
-       two-credit request on one held credit yet.
+     - Run credits: 1-credit fetch-and-adds leave the partner one NP data
+       credit, then a 32-byte compare-and-swap is sent 19 cycles later. The
+       case fails against the old rule. The credit monitor holds NP data to
+       9 in every run.

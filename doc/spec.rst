@@ -655,8 +655,10 @@ The input carries one flit per two cycles, 128 bytes per cycle (134.4 GB/s
 against the link's 128 GB/s). Because the channel starts one TLP per cycle,
 the input rate holds for TLPs of about 118 bytes and more. The output carries
 128 bytes of payload per cycle while the banks are backlogged. The testbench
-measures ``in_bytes_per_cycle`` with the MAC sending accepted flits back to back,
-and ``out_bytes_per_cycle`` over a random mix of 256- and 512-byte posted
+measures ``in_bytes_per_cycle`` over the cycles in which the MAC sends accepted
+flits back to back, and ``in_link_bytes_per_cycle`` over all cycles with the
+MAC at the link rate (one beat-free cycle in 21, 121.9 bytes per cycle), and
+``out_bytes_per_cycle`` over a random mix of 256- and 512-byte posted
 writes and completions and over 128-byte posted writes alone. The rates of
 other mixes are measured and recorded with the runs.
 

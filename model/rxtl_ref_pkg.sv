@@ -426,6 +426,7 @@ package rxtl_ref_pkg;
     // Sender options
     bit    want_null;
     bit    force_span;
+    int    nops_before;
     int    predicted_bank;
 
     function dw_t header_dw(int n);
@@ -654,7 +655,7 @@ package rxtl_ref_pkg;
       for (int n = 0; n < FLIT_DWS; n++) begin
         slot = flit[32*n +: 32];
         if (current == null) begin
-          if (slot == 32'h0)
+          if (slot[7:0] == 8'h00)
             continue;
           current = new();
           current.start_flit = flit_count;
@@ -924,7 +925,9 @@ package rxtl_ref_pkg;
       return replaying;
     endfunction
 
-    // Fill a 59-DW area from the queue; a forced span starts two DWs from the end
+    // Fill a 59-DW area from the queue. A forced span starts two DWs from the
+    // end, and NOP DWs asked for ahead of a TLP carry random bits beside their
+    // zero type.
     function logic [1887:0] pack(output bit nullify);
       logic [1887:0] area;
       int n;
@@ -936,6 +939,12 @@ package rxtl_ref_pkg;
         if (current == null) begin
           if (queue.size() == 0)
             break;
+          if (queue[0].nops_before > 0) begin
+            area[32*n +: 32] = {24'($urandom()), 8'h00};
+            queue[0].nops_before--;
+            n++;
+            continue;
+          end
           current = queue[0];
           offset = 0;
           if ((current.force_span || current.want_null) && FLIT_DWS - n >= current.slots.size()) begin
@@ -1033,17 +1042,34 @@ package rxtl_ref_pkg;
     return (a < b) ? a : b;
   endfunction
 
+  // Outstanding header credits allowed per class
+  function automatic int header_cap(int cls);
+    case (cls)
+      CLS_P:   return 9;
+      CLS_NP:  return 5;
+      default: return 5;
+    endcase
+  endfunction
+
   // Lines that H headers and D data credits can take at most
   function automatic int credit_lines(int headers, int data);
     return ceil8(data) + min_int(headers, data);
   endfunction
 
-  function automatic bit header_grant_ok(int headers, int data, int free_headers, int free_lines);
-    return (headers + 1 <= free_headers) && (credit_lines(headers + 1, data) <= free_lines);
+  function automatic bit header_grant_ok(int cls, int headers, int data, int free_headers, int free_lines);
+    return (headers + 1 <= header_cap(cls)) && (headers + 1 <= free_headers)
+           && (credit_lines(headers + 1, data) <= free_lines);
   endfunction
 
-  function automatic bit data_grant_ok(int headers, int data, int free_lines);
-    return credit_lines(headers, data + 8) <= free_lines;
+  // Non-posted data steps only below the largest payload's credits
+  localparam int NP_DATA_STEP_BELOW = 2;
+  localparam int NP_DATA_MAX        = NP_DATA_STEP_BELOW - 1 + 8;
+
+  // A data step keeps line room for the full header allowance
+  function automatic bit data_grant_ok(int cls, int data, int free_lines);
+    if (cls == CLS_NP && data >= NP_DATA_STEP_BELOW)
+      return 1'b0;
+    return credit_lines(header_cap(cls), data + 8) <= free_lines;
   endfunction
 
   // Header-only TLPs of one class that the grant rule lets in while none is
@@ -1061,7 +1087,7 @@ package rxtl_ref_pkg;
       smallest = free_slots[0];
       for (int b = 1; b < BANKS; b++)
         smallest = min_int(smallest, free_slots[b]);
-      while (outstanding + 1 <= smallest)
+      while (outstanding + 1 <= min_int(smallest, header_cap(cls)))
         outstanding++;
       if (outstanding == 0)
         break;
@@ -1189,6 +1215,53 @@ package rxtl_ref_pkg;
     end
     errors += self_check_sequence();
     errors += self_check_splitter();
+    errors += self_check_credits();
+    return errors;
+  endfunction
+
+  // Grants from reset into empty banks settle at the cap and, for data, at the
+  // line region less the room of a full header allowance
+  function automatic int self_check_credits();
+    int expected_data;
+    int headers;
+    int data;
+    bit header_step;
+    bit data_step;
+    int errors;
+    errors = 0;
+    for (int c = 0; c < 3; c++) begin
+      expected_data = (c == CLS_NP) ? 8 : 8 * (line_slots(c) - header_cap(c));
+      headers = 0;
+      data = 0;
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        header_step = header_grant_ok(c, headers, data, hdr_slots(c), line_slots(c));
+        data_step = data_grant_ok(c, data, line_slots(c));
+        headers += header_step;
+        data += data_step ? 8 : 0;
+      end
+      if (headers != header_cap(c) || data != expected_data) begin
+        $display("MODEL FAIL: class %0d settles at H %0d D %0d", c, headers, data);
+        errors++;
+      end
+
+      // Header-only TLPs use every header credit, and the cap comes back
+      for (int round = 0; round < 20; round++) begin
+        headers = 0;
+        data += data_grant_ok(c, data, line_slots(c)) ? 8 : 0;
+        while (header_grant_ok(c, headers, data, hdr_slots(c), line_slots(c)))
+          headers++;
+      end
+      if (headers != header_cap(c)) begin
+        $display("MODEL FAIL: class %0d comes back to H %0d after header-only TLPs", c, headers);
+        errors++;
+      end
+    end
+
+    // A partner left with one non-posted data credit gets a step, with two none
+    if (!data_grant_ok(CLS_NP, 1, line_slots(CLS_NP)) || data_grant_ok(CLS_NP, 2, line_slots(CLS_NP))) begin
+      $display("MODEL FAIL: non-posted data step on a remainder of 1 or 2");
+      errors++;
+    end
     return errors;
   endfunction
 

@@ -203,6 +203,11 @@ module rxtl_tb;
   } mac_command_t;
 
   mac_command_t mac_commands[$];
+
+  // The link rate leaves a cycle without a beat in every 21
+  localparam int BEAT_RUN_LIMIT = 20;
+  int     beat_run        = 0;
+  int     rate_gaps       = 0;
   bit     auto_source     = 1'b0;
   bit     fill_mode       = 1'b0;
   int     implicit_percent = 0;
@@ -336,6 +341,8 @@ module rxtl_tb;
   longint in_first = -1;
   longint in_last  = -1;
   int     in_accepted = 0;
+  int     in_gap_base = 0;
+  int     in_gaps     = 0;
   longint in_tlp_bytes = 0;
   bit     measure_out = 1'b0;
   longint out_first = -1;
@@ -653,9 +660,12 @@ module rxtl_tb;
     if (result.duplicate)
       status_must[ST_DUPLICATE] = 1'b1;
     if (measure_in) begin
-      if (in_first < 0)
+      if (in_first < 0) begin
         in_first = capture - 1;
+        in_gap_base = rate_gaps;
+      end
       in_last = capture;
+      in_gaps = rate_gaps - in_gap_base;
       if (result.accepted)
         in_accepted++;
     end
@@ -707,7 +717,11 @@ module rxtl_tb;
     beat.first = ($urandom_range(0, 1) == 1);
     beat.data = {32{$urandom()}};
     if (cycle + 1 >= release_edge) begin
-      if (beat_queue.size() == 0) begin
+      // A flit starts only if both its beats keep to the link rate
+      if (beat_queue.size() == 0 && beat_run + 2 > BEAT_RUN_LIMIT) begin
+        rate_gaps++;
+      end
+      else if (beat_queue.size() == 0) begin
         made = 1'b0;
         kind = C_NONE;
         if (mac_commands.size() > 0)
@@ -732,6 +746,9 @@ module rxtl_tb;
       if (cycle + 2 == release_edge)
         beat.first = 1'b1;
     end
+    beat_run = beat.valid ? beat_run + 1 : 0;
+    if (beat_run > BEAT_RUN_LIMIT && cycle + 1 >= release_edge)
+      fail($sformatf("MAC stimulus sent %0d beats in a row, above the link rate", beat_run));
     mac_valid <= beat.valid;
     mac_first <= beat.first;
     mac_data <= beat.data;
@@ -1102,12 +1119,25 @@ module rxtl_tb;
     for (int c = 0; c < 3; c++) begin
       if (((now[c] - fc_hdr_last[c]) & 12'hFFF) >= 2048)
         fail($sformatf("class %0d header credit limit went back from %0d to %0d", c, fc_hdr_last[c], now[c]));
+      else if (((now[c] - fc_hdr_last[c]) & 12'hFFF) > 1)
+        fail($sformatf("class %0d header credit limit stepped from %0d to %0d", c, fc_hdr_last[c], now[c]));
       if (((now[3+c] - fc_data_last[c]) & 16'hFFFF) >= 32768)
         fail($sformatf("class %0d data credit limit went back from %0d to %0d", c, fc_data_last[c], now[3+c]));
+      else if (!(((now[3+c] - fc_data_last[c]) & 16'hFFFF) inside {0, 8}))
+        fail($sformatf("class %0d data credit limit stepped from %0d to %0d", c, fc_data_last[c], now[3+c]));
       fc_hdr_last[c] = now[c];
       fc_data_last[c] = now[3+c];
       fc_hdr_view[c] = now[c];
       fc_data_view[c] = now[3+c];
+
+      // The partner sends before the splitter sees a TLP, so what it still
+      // holds is never more than the design counts outstanding
+      headers = (now[c] - consumed_hdr[c]) & 12'hFFF;
+      data = (now[3+c] - consumed_data[c]) & 16'hFFFF;
+      if (headers < 2048 && headers > header_cap(c))
+        fail($sformatf("class %0d: %0d header credits outstanding, cap %0d", c, headers, header_cap(c)));
+      if (c == CLS_NP && data < 32768 && data > NP_DATA_MAX)
+        fail($sformatf("non-posted: %0d data credits outstanding, at most %0d allowed", data, NP_DATA_MAX));
       fc_hist_hdr[c][index] = now[c];
       fc_hist_data[c][index] = now[3+c];
       fc_hist_cons_hdr[c][index] = consumed_hdr[c];
@@ -1631,16 +1661,37 @@ module rxtl_tb;
     end
   endtask
 
-  // Idle credits: none more can be granted and none is missing
+  // Idle credits: none more can be granted and none is missing. With the banks
+  // empty, every class holds its full header allowance and its data credits
+  // leave line room for it.
   task automatic check_credits_idle(string when);
-    int headers;
-    int data;
+    int  headers;
+    int  data;
+    int  free_headers;
+    int  free_lines;
+    bit  empty;
     repeat (64) @(posedge clk);
     for (int c = 0; c < 3; c++) begin
       headers = (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF;
       data = (fc_data_view[c] - consumed_data[c]) & 16'hFFFF;
-      if (header_grant_ok(headers, data, hdr_slots(c), line_slots(c)) || data_grant_ok(headers, data, line_slots(c)))
-        fail($sformatf("%s: class %0d idle with H %0d D %0d, more credit could be granted", when, c, headers, data));
+      free_headers = hdr_slots(c);
+      free_lines = line_slots(c);
+      empty = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        free_headers = min_int(free_headers, hdr_slots(c) - occ_hdr[b][c]);
+        free_lines = min_int(free_lines, line_slots(c) - occ_lines[b][c]);
+        if (occ_hdr[b][c] != 0)
+          empty = 1'b0;
+      end
+      if (header_grant_ok(c, headers, data, free_headers, free_lines))
+        fail($sformatf("%s: class %0d idle with %0d header credits outstanding, cap %0d, %0d slots and %0d lines free",
+                       when, c, headers, header_cap(c), free_headers, free_lines));
+      if (data_grant_ok(c, data, free_lines))
+        fail($sformatf("%s: class %0d idle with D %0d, another data step fits %0d free lines", when, c, data,
+                       free_lines));
+      if (empty && credit_lines(header_cap(c), data) > free_lines)
+        fail($sformatf("%s: class %0d idle with D %0d, no line room left for %0d headers", when, c, data,
+                       header_cap(c)));
     end
   endtask
 
@@ -1708,6 +1759,7 @@ module rxtl_tb;
 
   task automatic test_workload();
     real in_rate;
+    real in_link_rate;
     real in_tlp_rate;
     real mix_rate;
     real p128_rate;
@@ -1716,8 +1768,10 @@ module rxtl_tb;
     start_run();
 
     // Input: back-to-back flits of 256- and 512-byte posted writes and completions,
-    // fabric returning credits. The figure is accepted flit bytes per cycle from the
-    // capture of the first beat 0 to the capture of the last beat 1.
+    // fabric returning credits, with the beat-free cycle that the link rate leaves
+    // after every ten flits. The figure is accepted flit bytes per beat cycle from
+    // the capture of the first beat 0 to the capture of the last beat 1, and the
+    // link figure counts the beat-free cycles too.
     for (int i = 0; i < 400; i++)
       send(($urandom_range(0, 1) == 0) ? mwr(256 * $urandom_range(1, 2), 1'b1) : cpld(64 * $urandom_range(1, 2), 512));
     fill_mode = 1'b1;
@@ -1729,13 +1783,15 @@ module rxtl_tb;
     for (int c = 0; c < 3; c++)
       pending.clear(c);
     drain("input phase", 3000);
-    in_rate = (in_last > in_first) ? 256.0 * real'(in_accepted) / real'(in_last - in_first + 1) : 0.0;
-    in_tlp_rate = (in_last > in_first) ? real'(in_tlp_bytes) / real'(in_last - in_first + 1) : 0.0;
+    in_rate = (in_last > in_first) ? 256.0 * real'(in_accepted) / real'(in_last - in_first + 1 - in_gaps) : 0.0;
+    in_link_rate = (in_last > in_first) ? 256.0 * real'(in_accepted) / real'(in_last - in_first + 1) : 0.0;
+    in_tlp_rate = (in_last > in_first) ? real'(in_tlp_bytes) / real'(in_last - in_first + 1 - in_gaps) : 0.0;
 
     // Output over the two stated mixes, then other mixes for the record
     drain_figure("mix", 0, 300, mix_rate);
     drain_figure("p128", 1, 400, p128_rate);
     $display("FIGURE in_bytes_per_cycle %0.2f", in_rate);
+    $display("FIGURE in_link_bytes_per_cycle %0.2f", in_link_rate);
     $display("FIGURE in_tlp_bytes_per_cycle %0.2f", in_tlp_rate);
     $display("FIGURE out_bytes_per_cycle %0.2f", (mix_rate < p128_rate) ? mix_rate : p128_rate);
     $display("FIGURE out_bytes_per_cycle_mix256_512 %0.2f", mix_rate);
@@ -1746,6 +1802,9 @@ module rxtl_tb;
     $display("FIGURE out_bytes_per_cycle_p128_cpl128 %0.2f", rate);
     drain_figure("mrd", 4, 200, rate);
     $display("FIGURE out_tlps_per_cycle_mrd %0.2f", rate);
+    if (in_gaps * (BEAT_RUN_LIMIT + 1) > in_last - in_first + 1 + BEAT_RUN_LIMIT)
+      fail($sformatf("%0d beat-free cycles in %0d, more than the link rate leaves", in_gaps,
+                     in_last - in_first + 1));
     if (in_rate < 128.0)
       fail($sformatf("input rate %0.2f below 128", in_rate));
     if (mix_rate < 128.0 || p128_rate < 128.0)
@@ -1979,6 +2038,167 @@ module rxtl_tb;
     drain("continuation case", 600);
   endtask
 
+  // A TLP that spans into the next flit and ends just before DW e of its first
+  // beat, then one or two NOP DWs with random upper bytes, then a posted write
+  // sized so that the start after it has bit 2 of its position set. The walk
+  // enters that beat on the NOP and must find the second start through it.
+  task automatic nop_case();
+    tlp_c t;
+    int   first;
+    int   length;
+    for (int e = 5; e <= 25; e += 4) begin
+      for (int nops = 1; nops <= 2; nops++) begin
+        while (partner.busy() || ordered_pending.size() > 0)
+          @(posedge clk);
+        t = mwr(4 * (e - 1), 1'b0);
+        t.force_span = 1'b1;
+        send_ordered(t);
+        first = e + nops;
+        length = 4;
+        while (((first + length) & 4) == 0)
+          length++;
+        t = mwr(4 * (length - 3), 1'b0);
+        t.nops_before = nops;
+        send_ordered(t);
+        send_ordered(mrd(1'b0));
+        send_ordered(cpld(0, 0, 3'd1));
+        auto_source = 1'b1;
+      end
+    end
+    drain("nop case", 600);
+  endtask
+
+  // Messages, messages with data and malformed long writes, each alone in a
+  // flit after NOP DWs, at every TLP position of the flit
+  task automatic position_case();
+    tlp_c t;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int position = 0; position < FLIT_DWS; position++) begin
+        while (partner.busy() || ordered_pending.size() > 0)
+          @(posedge clk);
+        case (kind)
+          0:       t = build_tlp(T_MSG + 8'(position % 8), 0, request_dw1(1'b0), $urandom(), $urandom(), 5'b0,
+                                 3'b0, 3'd0);
+          1:       t = build_tlp(T_MSGD + 8'(position % 8), 1 + position % 4, request_dw1(1'b0), $urandom(),
+                                 $urandom(), 5'b0, 3'b0, 3'd0);
+          default: t = build_tlp(T_MWR32, 129 + position, request_dw1(1'b0), $urandom(), 32'h0, 5'b0, 3'b0, 3'd0);
+        endcase
+        t.nops_before = position;
+        send_ordered(t);
+        auto_source = 1'b1;
+      end
+    end
+    drain("position case", 600);
+  endtask
+
+  // Chains of a TLP of 3 to 24 DW, alone or with a 4- or 5-DW write after
+  // it, then a write running on to where the next chain link enters at DW 1
+  // to 6 of a later beat. That write ends in the next beat, or with more
+  // than 32 DW left crosses it whole. The walk's two-step tables are thus read
+  // from every early entry position, with second starts at every later one.
+  // A chain starts on a fresh flit with full credits and ends when the caps
+  // are used.
+  function automatic tlp_c sized_tlp(int dws);
+    return (dws == 3) ? mrd(1'b0) : mwr(4 * (dws - 3), 1'b0);
+  endfunction
+
+  function automatic bit step_fits(int link, int beat);
+    int entry;
+    int length;
+    int variant;
+    entry = link / 96 + 1;
+    length = (link / 3) % 32;
+    variant = link % 3;
+    return entry + length + ((variant == 1) ? 5 : 0) <= ((beat == 0) ? 32 : 27) - 3;
+  endfunction
+
+  task automatic step_case();
+    tlp_c t;
+    int   links[$];
+    int   link;
+    int   next_link;
+    int   beat;
+    int   next_beat;
+    int   crossed;
+    int   length;
+    int   position;
+    int   posted;
+    int   waited;
+    for (int entry = 1; entry <= 6; entry++)
+      for (length = 3; length <= 24; length++)
+        for (int variant = 0; variant < 3; variant++)
+          if (step_fits(96 * (entry - 1) + 3 * length + variant, 0))
+            links.push_back(96 * (entry - 1) + 3 * length + variant);
+    while (links.size() > 0) begin
+      waited = 0;
+      while ((partner.busy() || ordered_pending.size() > 0
+              || ((fc_hdr_view[CLS_P] - consumed_hdr[CLS_P]) & 12'hFFF) < header_cap(CLS_P)
+              || ((fc_hdr_view[CLS_NP] - consumed_hdr[CLS_NP]) & 12'hFFF) < header_cap(CLS_NP)) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // Opening write from DW 0 into beat 1, else from DW 32 into the next flit
+      link = -1;
+      for (beat = 1; beat >= 0 && link < 0; beat--) begin
+        foreach (links[i]) begin
+          if (step_fits(links[i], beat)) begin
+            link = links[i];
+            links.delete(i);
+            break;
+          end
+        end
+      end
+      beat++;
+      if (link < 0)
+        break;
+      t = mwr(4 * (((beat == 1) ? 32 : 27) + link / 96 + 1 - 3), 1'b0);
+      t.nops_before = (beat == 1) ? 0 : 32;
+      send_ordered(t);
+      posted = 1;
+      forever begin
+        length = (link / 3) % 32;
+        position = link / 96 + 1 + length;
+        send_ordered(sized_tlp(length));
+        posted += (length > 3);
+        if (link % 3 == 1) begin
+          send_ordered(sized_tlp(4 + length % 2));
+          position += 4 + length % 2;
+          posted++;
+        end
+        if (link % 3 == 2) begin
+          next_beat = 1;
+          crossed = (beat == 0) ? 27 + 32 : 32;
+        end
+        else begin
+          next_beat = 1 - beat;
+          crossed = 0;
+        end
+        next_link = -1;
+        if (posted + 3 <= header_cap(CLS_P)) begin
+          foreach (links[i]) begin
+            if (step_fits(links[i], next_beat)) begin
+              next_link = links[i];
+              links.delete(i);
+              break;
+            end
+          end
+        end
+        send_ordered(mwr(4 * (((beat == 0) ? 32 : FLIT_DWS) - position - 3 + crossed
+                              + ((next_link < 0) ? 5 : next_link / 96 + 1)), 1'b0));
+        posted++;
+        if (next_link < 0)
+          break;
+        link = next_link;
+        beat = next_beat;
+      end
+      auto_source = 1'b1;
+    end
+    if (links.size() > 0)
+      fail($sformatf("step case: %0d chain links never placed", links.size()));
+    drain("step case", 600);
+  endtask
+
   task automatic test_tlpformat();
     tlp_c t;
     watchdog_cycles = 8000;
@@ -1990,6 +2210,9 @@ module rxtl_tb;
     fab_cap_lines = '{128, 128, 128};
     discard_case();
     continuation_case();
+    nop_case();
+    position_case();
+    step_case();
     ahb_write(REG_IRQ_EN, 32'h0000_0030);
 
     for (int round = 0; round < 3; round++) begin
@@ -2037,6 +2260,14 @@ module rxtl_tb;
         send(any_tlp($urandom_range(0, 4)));
     end
 
+    // Every header length from 3 to 11 DW, with payloads from 1 to 40 DW
+    for (int i = 0; i < 128; i++)
+      send(mwr(4 * $urandom_range(1, 40), 1'($urandom_range(0, 1)), 1'b0, 5'($urandom_range(0, 31))));
+
+    // Malformed writes of 600 and 1,024 DW, whose data credits need nine bits
+    send(build_tlp(T_MWR64, 600, request_dw1(1'b0), 32'h0, $urandom(), 5'b0, 3'b0, 3'd0));
+    send(build_tlp(T_MWR32, 0, request_dw1(1'b0), $urandom(), 32'h0, 5'b0, 3'b0, 3'd0));
+
     filler_percent = 25;
     implicit_percent = 25;
     auto_source = 1'b1;
@@ -2044,7 +2275,7 @@ module rxtl_tb;
     filler_percent = 0;
     if (fillers_inside_span == 0)
       fail("no IDLE or NOP flit fell inside a spanning TLP");
-    if (receiver.splitter.nullified_count != 13 || receiver.splitter.malformed_count != 17)
+    if (receiver.splitter.nullified_count != 13 || receiver.splitter.malformed_count != 17 + FLIT_DWS + 2)
       fail($sformatf("model: %0d nullified, %0d malformed TLPs", receiver.splitter.nullified_count,
                      receiver.splitter.malformed_count));
     hclk_wait(16);
@@ -2157,8 +2388,62 @@ module rxtl_tb;
       fail("skid case: no three classes read one line group in consecutive cycles");
   endtask
 
+  // The burst of the beat queue derivation, four beats each with a NOP DW at
+  // its first position and four short TLPs, then a fifth beat with the last
+  // three starts that the caps allow. Payload flits of NOP DWs follow at the
+  // link rate, so the backlog drains only in the beat-free cycles. No header
+  // credit may be granted until the second of them.
+  task automatic backlog_hold_case();
+    int position;
+    int first;
+    int gaps;
+    int limits[3];
+    tlp_c t;
+    while (partner.busy() || pending_count() > 0 || beat_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(64);
+    for (int c = 0; c < 3; c++) begin
+      limits[c] = fc_hdr_view[c];
+      if (((fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF) != header_cap(c))
+        fail($sformatf("backlog case: class %0d starts with %0d header credits, cap %0d", c,
+                       (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF, header_cap(c)));
+    end
+    position = 0;
+    for (int b = 0; b < 5; b++) begin
+      first = (b % 2 == 0) ? 0 : 32;
+      for (int k = 0; k < 4 - b / 4; k++) begin
+        case (k)
+          1:       t = mrd(1'b0);
+          2:       t = cpld(0, 0, 3'd1);
+          default: t = mwr(4, 1'b0);
+        endcase
+        if (k == 0) begin
+          t.nops_before = (first - position + FLIT_DWS) % FLIT_DWS + 1;
+          position = first + 1;
+        end
+        position += t.slots.size();
+        send_ordered(t);
+      end
+    end
+    gaps = rate_gaps;
+    fill_mode = 1'b1;
+    auto_source = 1'b1;
+    while (rate_gaps < gaps + 2) begin
+      @(posedge clk);
+      for (int c = 0; c < 3; c++) begin
+        if (fc_hdr_view[c] != limits[c]) begin
+          fail($sformatf("backlog case: class %0d header credit granted during a beat queue backlog", c));
+          limits[c] = fc_hdr_view[c];
+        end
+      end
+    end
+    fill_mode = 1'b0;
+    drain("backlog case", 600);
+  endtask
+
   // Fabric header credits are given out by the cases themselves until the mix
   task automatic test_dense();
+    tlp_c t;
     int headers;
     int waited;
     int np_before;
@@ -2169,18 +2454,18 @@ module rxtl_tb;
     fab_hold_hdr = '{1'b1, 1'b1, 1'b1};
     start_run();
 
-    // Reads only: the full NPH allocation is granted
+    // Reads only: the full NP header allowance is granted
     waited = 0;
     headers = 0;
     while (waited < 300) begin
       @(posedge clk);
       waited++;
       headers = (fc_hdr_view[CLS_NP] - consumed_hdr[CLS_NP]) & 12'hFFF;
-      if (headers == hdr_slots(CLS_NP))
+      if (headers == header_cap(CLS_NP))
         break;
     end
-    if (headers != hdr_slots(CLS_NP))
-      fail($sformatf("NPH outstanding %0d after reset, expected %0d", headers, hdr_slots(CLS_NP)));
+    if (headers != header_cap(CLS_NP))
+      fail($sformatf("NPH outstanding %0d after reset, expected %0d", headers, header_cap(CLS_NP)));
 
     skid_case(10, 7);
 
@@ -2206,22 +2491,27 @@ module rxtl_tb;
     drain("reads", 2000);
     repeat (64) @(posedge clk);
     headers = (fc_hdr_view[CLS_NP] - consumed_hdr[CLS_NP]) & 12'hFFF;
-    if (headers != hdr_slots(CLS_NP))
-      fail($sformatf("NPH outstanding %0d after the reads drained, expected %0d", headers, hdr_slots(CLS_NP)));
+    if (headers != header_cap(CLS_NP))
+      fail($sformatf("NPH outstanding %0d after the reads drained, expected %0d", headers, header_cap(CLS_NP)));
 
     // Mixed short TLPs of every class, up to ten starts in a beat, with some
-    // longer writes landing late in a slot
+    // longer writes landing late in a slot. Some span into the next flit and
+    // are nullified there, so that the beat queue takes NULL flags of both
+    // values while it holds a backlog.
     for (int i = 0; i < 300; i++) begin
       case ($urandom_range(0, 9))
-        0, 1:    send(mrd(1'b0));
-        2, 3:    send(mrd(1'b1));
-        4, 5:    send(mwr(4, 1'b0));
-        6:       send(mwr(4 * $urandom_range(13, 28), 1'b0));
-        7:       send(mwr(512, 1'b1));
-        default: send(cpld(0, 0, 3'd1));
+        0, 1:    t = mrd(1'b0);
+        2, 3:    t = mrd(1'b1);
+        4, 5:    t = mwr(4, 1'b0);
+        6:       t = mwr(4 * $urandom_range(13, 28), 1'b0);
+        7:       t = mwr(512, 1'b1);
+        default: t = cpld(0, 0, 3'd1);
       endcase
+      t.want_null = ($urandom_range(0, 9) == 0);
+      send(t);
     end
     drain("dense mix", 3000);
+    backlog_hold_case();
     check_credits_idle("dense");
     check_counters("dense", 1'b0);
   endtask
@@ -2239,8 +2529,9 @@ module rxtl_tb;
     longint      released;
     longint      ro_start;
     int          count;
+    tlp_c        completion;
     watchdog_cycles = 9000;
-    set_holds(1'b0, 1'b1, 1'b0);
+    set_holds(1'b0, 1'b1, 1'b1);
     fab_cap_hdr[CLS_NP] = 0;
     fab_cap_lines[CLS_NP] = 0;
     start_run();
@@ -2260,6 +2551,8 @@ module rxtl_tb;
       end
       send_ordered(t);
     end
+    completion = cpld(0, 0, 3'd1);
+    send_ordered(completion);
     auto_source = 1'b1;
     wait_cycles(40);
     for (int i = 0; i < 1650; i++)
@@ -2285,7 +2578,19 @@ module rxtl_tb;
       else
         $display("read %0d issued %0d cycles after its NP credit with %0d posted past it", r,
                  issued_at(reads[r]) - released, issued[CLS_P] - posted_before_of(reads[r]));
+
+      // By now only its bank's mark orders the completion stored after the first writes
+      if (r == 0) begin
+        released = cycle;
+        fab_budget_hdr[CLS_CPL] = 1;
+        while (issued_at(completion) == 0 && cycle < released + 64)
+          @(posedge clk);
+        if (issued_at(completion) == 0)
+          fail($sformatf("completion not issued within 64 cycles of its credit, %0d posted past it",
+                         issued[CLS_P] - posted_before_of(completion)));
+      end
     end
+    fab_hold[CLS_CPL] = 1'b0;
     drain("ordering reads", 600);
 
     // Posted credits used up and held: later reads and completions wait behind the posted
@@ -2298,6 +2603,7 @@ module rxtl_tb;
     held.push_back(t);
     send(t);
     t = cpld(16, 64, 3'd0, 1'b1);
+    t.force_span = 1'b1;
     held.push_back(t);
     send(t);
     t = cpld(8, 128);
@@ -2344,10 +2650,89 @@ module rxtl_tb;
   // Test: credit return under starvation, replay with a nearly full bank
   // ==========================================================================
 
+  // Header-only posted requests and completions, packed densely, take every
+  // header credit over and over while no data credit is used. Once idle, each
+  // class must again hold its full header allowance.
+  task automatic header_only_burst(int count);
+    int headers[3];
+    int data[3];
+    for (int i = 0; i < count; i++) begin
+      send(message());
+      send(cpld(0, 0, 3'd1));
+    end
+    auto_source = 1'b1;
+    drain("header-only burst", 3000);
+    check_credits_idle("after a header-only burst");
+    for (int c = 0; c < 3; c++) begin
+      headers[c] = (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF;
+      data[c] = (fc_data_view[c] - consumed_data[c]) & 16'hFFFF;
+      if (c != CLS_NP && headers[c] != header_cap(c))
+        fail($sformatf("class %0d: %0d header credits outstanding after a header-only burst, cap %0d", c,
+                       headers[c], header_cap(c)));
+    end
+    $display("header-only burst: outstanding P %0d/%0d, NP %0d/%0d, Cpl %0d/%0d (headers/data)", headers[0],
+             data[0], headers[1], data[1], headers[2], data[2]);
+  endtask
+
+  // One-credit fetch-and-adds leave the partner a single non-posted data
+  // credit. A 32-byte compare-and-swap needs two, so a data step must be
+  // granted on that remainder for it to be sent at all.
+  task automatic np_remainder_case();
+    tlp_c   swap;
+    int     data;
+    longint queued;
+    queued = cycle;
+    do begin
+      @(posedge clk);
+      data = (fc_data_view[CLS_NP] - consumed_data[CLS_NP]) & 16'hFFFF;
+    end while ((partner.busy() || pending_count() > 0 || data < 2) && cycle < queued + 200);
+    for (int i = 0; i + 1 < data; i++)
+      send_ordered(fetch_add(1));
+    swap = build_tlp(T_CAS, 8, request_dw1(1'b0), {$urandom()} & 32'hFFFF_FFE0, 32'h0, 5'b0, 3'b0, 3'd0);
+    send_ordered(swap);
+    auto_source = 1'b1;
+    while (ordered_pending.size() > 1)
+      @(posedge clk);
+    data = (fc_data_view[CLS_NP] - consumed_data[CLS_NP]) & 16'hFFFF;
+    if (ordered_pending.size() == 1 && data != 1)
+      fail($sformatf("compare-and-swap queued with %0d non-posted data credits held, the case needs 1", data));
+    queued = cycle;
+    while (!split_by_tag.exists(swap.tag) && cycle < queued + 200)
+      @(posedge clk);
+    if (!split_by_tag.exists(swap.tag)) begin
+      fail($sformatf("2-credit compare-and-swap not sent within 200 cycles, %0d non-posted data credits held",
+                     (fc_data_view[CLS_NP] - consumed_data[CLS_NP]) & 16'hFFFF));
+      if (ordered_pending.size() > 0 && ordered_pending[0] == swap)
+        void'(ordered_pending.pop_front());
+    end
+    else
+      $display("compare-and-swap sent %0d cycles after it was queued on 1 data credit", cycle - queued);
+    drain("non-posted remainder", 600);
+  endtask
+
+  // 512-byte writes, whose 32 data credits set bit 5, as the second, third
+  // and fourth TLP start of a beat after short reads
+  task automatic late_long_write_case();
+    for (int round = 0; round < 6; round++) begin
+      for (int reads = 1; reads <= 3; reads++) begin
+        for (int i = 0; i < reads; i++)
+          send_ordered(mrd(1'b0));
+        send_ordered(mwr(512, round % 2 == 1));
+      end
+    end
+    auto_source = 1'b1;
+    drain("late 512-byte writes", 2000);
+    check_credits_idle("after late 512-byte writes");
+  endtask
+
   task automatic test_credits();
     tlp_c t;
     watchdog_cycles = 9000;
     start_run();
+
+    np_remainder_case();
+    late_long_write_case();
+    header_only_burst(200);
 
     // Posted region nearly full, then one 512-byte write spanning a replay
     set_holds(1'b1, 1'b0, 1'b0);
