@@ -124,12 +124,13 @@ $(addprefix early-,$(LEVELS)): early-%:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Function checks on the sources, then the flow at full size as far as it
-# goes. On the placed design follow the early constraint check, macros and
-# supplies, the floorplan check and the netlist checks (SLVT share, known
-# outputs after reset, equivalence, scan). Mutants join once the testbench
-# passes (CI_MUTANTS = 1). The bad cases show that the own checks fail.
-CI_MUTANTS ?= 0
+# Function checks on the sources (testbench, coverage, mutants), then the
+# flow at full size as far as it goes. On the layout follow the early
+# constraint check, macros and supplies, the floorplan check and the netlist
+# checks (SLVT share, known outputs after reset, equivalence, scan, spares,
+# overflow, route). The bad cases show that the own checks fail.
+# CI_MUTANTS = 0 leaves the mutants out of a local run.
+CI_MUTANTS ?= 1
 CI_OUT     := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-mutants ci-layout ci-early ci-supplies ci-floorplan ci-netlists ci-bad-cases
@@ -141,7 +142,7 @@ ci-function:
 	  $(SIGNOFF) validate signoff/$$level.toml || exit 1; \
 	done
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level/function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out $(CI_OUT)/$$level/function || exit 1; \
 	done
 
 ci-mutants: ci-function
@@ -150,7 +151,7 @@ ci-mutants: ci-function
 	    $(SIGNOFF) run signoff/$$level.toml --only mutants --out $(CI_OUT)/$$level/mutants || exit 1; \
 	  done; \
 	else \
-	  echo "mutants not run: CI_MUTANTS is 0 until the testbench passes"; \
+	  echo "mutants not run: CI_MUTANTS is 0"; \
 	fi
 
 # The partitions go through detailed route, side by side, and the top, which
