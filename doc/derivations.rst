@@ -32,13 +32,14 @@ outline chosen for it (the derivation stands in the floorplan settings).
 ==========  =======  ===============  ===============  ===========  ===============  ==================
 Level       Cells    Cell area        Macro area       Target       Core area        Outline
 ==========  =======  ===============  ===============  ===========  ===============  ==================
-Flit check  95,060   14,961 um²       0                60%          27,039 um²       306.0 x 91.8 um
+Flit check  95,153   14,607 um²       0                60%          27,039 um²       306.0 x 91.8 um
 Bank        48,772   10,221 um²       13,291.5 um²     62%          37,981 um²       192.9 x 203.6 um
 Top         14,134   2,476 um²        0                none         band and centre  north band 16 um
 ==========  =======  ===============  ===============  ===========  ===============  ==================
 
-After floorplanning (tap cells, port buffers) the flit check starts at 61.9%
-and a bank at 61.9%, read by the floorplan check. The banks take the full
+After floorplanning (tap cells) the flit check starts at 60.3% and a bank at
+62.0%, read by the floorplan check at the RTL freeze (commit b03f2b1). The
+flit check had grown to 62.4% before its check tree was summed by slices. The banks take the full
 height of the partition row. The flit check is 91.8 um tall, so the top logic
 above it has the height that the output-chain pin segment needs (section Pins
 per edge segment).

@@ -34,8 +34,15 @@ r1          flit_check  gds    SS       +115.4     0          -60.1      -82,016
 r1          flit_check  gds    FF       +227.0     0          -39.8      -72,798   247,253   200,694  20,081      133,992   74%    layout_partitions_route
 r1          queue_bank  gds    SS       +80.2      0          -36.1      -15,245   86,363    24,887   26,070      76,325    69%    layout_partitions_route
 r1          queue_bank  gds    FF       +217.3     0          -25.3      -20,929   86,363    24,887   26,070      76,325    69%    layout_partitions_route
+r2          flit_check  gds    SS       +88.2      0          -56.3      -5,171    80,896    1,932    20,269      --        75%    layout_partitions_r2_r3
+r2          queue_bank  gds    SS       +87.9      0          -47.1      -22,981   21,757    3        26,240      --        69%    layout_partitions_r2_r3
+r3          flit_check  route  SS       +110.9     0          -29.4      -2,574    79,087    1,704    --          --        --     layout_partitions_r2_r3
+r3          queue_bank  gds    SS       +100.8     0          -43.4      -9,775    17,895    12       26,826      84,155    71%    layout_partitions_r2_r3
 ==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
 
 Run r1 came from commit 1410e15, with the layout scripts of the run
 uncommitted in the work tree. Sign-off's own figures for r1 stand in its
-record.
+record. Run r2 came from commits 75f403d (RTL) and c7ed62b (layout), run r3
+from d34fd0c, with the flit check routed again at a6c0373. Overflow is given
+as congested gcell edges from r2 on. The global-route runs g0 to g4 and b1
+to b4 that led to r2 are in layout_congestion.

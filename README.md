@@ -20,63 +20,69 @@ The picture shows the placed top level (banks 0 and 1 west, the flit check
 below the top logic in the centre, banks 2 and 3 east, the top band along the
 north edge). It is drawn by `make picture LEVEL=rxtl` and scaled to 1,200
 pixels with ImageMagick (`convert -resize 1200x`), from the placement run of
-commit ef6303f. The routed partitions of run r1 are in
-[doc/images/queue_bank_routed.png](doc/images/queue_bank_routed.png) and
-[doc/images/flit_check_routed.png](doc/images/flit_check_routed.png), drawn
-by flow/picture.tcl from their final DEF.
+commit ef6303f. The routed partitions are in
+[doc/images/queue_bank_routed.png](doc/images/queue_bank_routed.png) (run r2)
+and [doc/images/flit_check_routed.png](doc/images/flit_check_routed.png)
+(run r2), drawn by flow/picture.tcl from their final DEF.
 
 ## Status
 
-The design is **not signed off**. Both partitions have been taken through
-clock tree, routing, fill and GDS once (run r1), but neither routes clean:
-their global routes ask for 96% (flit check) and 76% (bank) of the M2 to M6
-capacity, so the router leaves shorts and spacing errors, and sign-off fails
-on LVS, routing, DRC and some timing items at both. The top places with
-positive slack but is not yet taken past placement. Three testbench runs fail
-on a beat queue overflow that dense packing exposes. Every miss stands in
-`signoff/pending` with its figure, and `runs/` records the runs.
+The design is **not signed off**. The RTL is frozen at commit b03f2b1 (see
+the specification, section Design). Both partitions reach GDS and their
+hand-off views. After the check tree was summed by slices, the `mac_` pins
+spread over the flit check's south edge and the bank given one logic column
+per macro pin edge, global-route congestion fell from 247,351 to 79,087
+gcell edges in the flit check and from 86,460 to 17,895 in the bank. The
+bank routes with 12 router markers, the flit check with 1,704, almost all in
+the cluster of its walk tables. Sign-off on the bank passes LVS, DRC,
+crossings, equivalence, clocks and SDC, and still misses setup at its input
+ports and a few slews; the flit check's full sign-off has not run on the
+reworked partition. The top has not been routed with these partitions. All
+ten testbench runs pass, with 100% line and branch coverage; mutants are
+caught at the top and the bank, and the flit check catches 25 of 30 against
+26 needed. Every miss stands in `signoff/pending` with its figure, and
+`runs/` records the runs.
 
-CI (`make -j4 -Otarget ci`) runs the function checks, the flow at full size
-through global route at the partitions and through placement at the top,
-the early sign-off check, supplies and macros, the floorplan, spare,
-overflow and netlist checks and every bad case. Detailed routing is left out
-of CI while the partitions overflow at global route, because a bounded
-route on an overflowing global route only repeats known misses; `make
-signoff` runs it, with GDS, the hand-off views and the full sign-off. Mutants
-stay out of CI until the testbench passes again (`CI_MUTANTS=1` runs them; a
-run on commit bf55ecb caught 24 of 30 against 26 needed).
+CI (`make -j4 -Otarget ci`) runs the function checks with coverage and the
+mutants, the flow at full size through detailed route at the partitions and
+through placement at the top, the early sign-off check, supplies and
+macros, the floorplan, spare, overflow, route and netlist checks (the
+equivalence proof on the last netlist of the flow) and every bad case.
+`make signoff` builds the partitions to GDS and their views and runs the
+full sign-off and every own check.
 
 ## Targets and measured results
 
 Timing after placement is at SS with 5% OCV and uncertainty, scan flops and
 clock gates, on ideal clocks; routed timing is from the flow's own
-extraction. Run names refer to [runs/index.rst](runs/index.rst).
+extraction unless it says sign-off. Run names refer to
+[runs/index.rst](runs/index.rst).
 
 | Target (specification) | Level | Measured | Run and commit | Status |
 |---|---|---|---|---|
-| Core clock 1.05 GHz at SS | flit_check | placed +30.0 ps; routed +115.4 ps setup, hold -60.1 ps (SS) and -39.8 ps (FF) in the flow; sign-off timing not judged (its SPEF was rejected) | r1, 1410e15 with the layout scripts of 45127d2 | open |
-| | queue_bank | placed +44.8 ps; routed +80.2 ps setup in the flow; sign-off -161 ps setup at input ports, hold -1 ps on 4 scan inputs at FF | r1, as above | open |
-| | rxtl | placed +70.9 ps, TNS 0 (was -846 ps) | p3, RTL 0d18614, constraints 5dd11b4 | met at placement |
-| Routing on M2 to M6, DRC clean | flit_check | global route demand 96%, 200,694 router markers, 2,170 shorts | r1 | open |
-| | queue_bank | global route demand 76%, 24,887 router markers, 377 shorts | r1 | open |
-| Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 96,613 synthesized, 133,992 routed | 1410e15, r1 | estimate corrected, see the specification |
-| | queue_bank | 49,077 synthesized, 76,325 routed | 1410e15, r1 | |
+| Core clock 1.05 GHz at SS | flit_check | routed: setup +110.9 ps, hold -29.4 ps (SS) and -22.6 ps (FF) in the flow; sign-off partial run below | r3, d34fd0c and a6c0373 | open |
+| | queue_bank | routed: setup +100.8 ps in the flow; sign-off -130 ps setup at input ports (57 endpoints), hold -1.6 ps on 7 scan inputs at FF | r3, d34fd0c | open |
+| | rxtl | placed +70.9 ps, TNS 0 | p3, RTL 0d18614, constraints 5dd11b4 | met at placement |
+| Routing on M2 to M6, DRC clean | flit_check | 79,087 congested gcell edges at global route, 1,704 router DRC violations, 0 unrouted nets | r3 | open |
+| | queue_bank | 17,895 congested gcell edges, 12 router DRC violations (sign-off: 13 markers), sign-off DRC and LVS pass | r2, r3 | open |
+| Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,153 synthesized, 122,272 laid out | b03f2b1, r3 | estimate corrected, see the specification |
+| | queue_bank | 49,077 synthesized, 84,155 routed (taps left out, spares included) | b03f2b1, r3 | |
 | | rxtl | 16,415 own synthesized | p3 | |
-| Starting utilization 60% flit check, 62% banks | flit_check | 62.4% at the start (synthesis grew by 1,553 cells), 74% routed | CI build of 6d4a4d4, r1 | open: height to be derived again |
-| | queue_bank | 61.9% at the start, 69% routed | ef6303f, r1 | met |
-| Channels at most 12 um | rxtl | 9.9 to 10.3 um | ef6303f | met |
-| Outline 5:1 | rxtl | 1,120.8 x 224.1 um | ef6303f | met |
-| SLVT at most 32% of cells | all | flit check 2.7%, bank 1.1%, top 1.8% at synthesis | ef6303f, p3 | met |
-| Spares 2 to 3% of cell area, 25 um reach | all | placed: flit check 2.54%, bank 2.53%, top 2.33%; reach 6.7, 19.2 and 20.8 um | placements of 365e8af's spare script | met at placement |
-| Scan chains 32 / 12 per bank / 8 + 1 | all | 89 chains, shift passes | ef6303f | met |
+| Starting utilization 60% flit check, 62% banks | flit_check | 60.3% at the start, 75% routed | b03f2b1, r2 | met |
+| | queue_bank | 62.0% at the start, 71% routed | b03f2b1, r3 | met |
+| Outline 5:1, channels at most 12 um | rxtl | die 1,120.8 x 224.1 um (0.251 mm2), partitions 306.0 x 91.8 and 192.9 x 203.6 um, channels 9.9 to 10.3 um | ef6303f, outline unchanged at b03f2b1 | met |
+| SLVT at most 32% of cells | all | flit check 0.9% of 122,272 laid-out cells, bank 1.3% at synthesis, top 1.8% at synthesis | r3, b03f2b1, p3 | met |
+| Spares 2 to 3% of cell area, 25 um reach | partitions | placed: flit check 2.48%, bank 2.45%; reach at most 6.5 and 8.0 um of every site | r3 | met at placement |
+| Scan chains 32 / 12 per bank / 8 + 1 | all | 89 chains; 32 x 713-714 flops in the flit check | r3 | met |
 | Ack/Nak within 8 cycles of beat 0 | flit_check + rxtl | 6 cycles | bench | met in the bench |
 | Pop to next header eligible within 7 cycles | rxtl | 5 cycles | 0d18614, issue model | met |
-| Bench runs | rxtl | 10 of 10 at bf55ecb; 7 of 10 at b188fcd (beat queue overflow with dense packing) | b188fcd | open |
-| Input 128 and output 128 bytes per cycle | rxtl | in 128.00; out 128.00 on the 256/512 mix and on 128-byte posted | bf55ecb, b188fcd | met in the bench |
-| Coverage 90% lines and branches | rxtl | 99.65% lines, 99.23% branches | bf55ecb | met; not in CI yet |
-| Placed netlist equal to the RTL | all | proved at every level (scan held off); sign-off's equivalence passed on both routed partitions | ef6303f, r1 | met |
+| Testbench runs | rxtl | 10 of 10 pass | aa7860c | met |
+| Input 128 and output 128 bytes per cycle | rxtl | in 128.00 over the beat cycles (122.13 over all cycles at the link rate); out 128.00 on the 256/512 mix and on 128-byte posted writes | aa7860c | met in the bench |
+| Coverage 90% lines and branches | all | 100% lines and branches at every level | aa7860c | met, in CI |
+| Mutants 26 of 30, control 14 of 20 | all | rxtl 26/30 and 20/20, bank 26/30 and 18/20, flit check 25/30 and 20/20 | aa7860c | open at the flit check |
+| Netlist equal to the RTL | partitions | sign-off's equivalence passed on the routed bank; CI proves the routed netlists | r2, CI | met at the bank |
 | No control output unknown after reset | all | passes at every level | 1410e15 | met |
-| Static IR drop 2.5% per rail (0.8% a partition) | queue_bank | sign-off ir passed on the routed bank | r1 | partial; top not routed |
+| Static IR drop 2.5% per rail (0.8% a partition) | all | not judged on runs r2 and r3 (the workload run then failed the old credit check) | | open |
 | Flat timing across the levels | all | not run on routed levels | | open |
 | Metal-only respin | all | hooks in the RTL (kept AO21 and tie cells, spare status bit) | | open |
 
