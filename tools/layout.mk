@@ -92,10 +92,10 @@ $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb f
 CTS_DEPS   := flow/corners.tcl flow/libraries.tcl flow/reports.tcl flow/settings/cts.tcl $(FLOW_SDC)
 ROUTE_DEPS := $(CTS_DEPS) flow/settings/route.tcl
 
-$(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(CTS_DEPS)
+$(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl flow/spine.tcl flow/balance.tcl $(CTS_DEPS)
 	$(call run_stage,cts)
 
-$(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_1_cts.odb flow/grt.tcl $(ROUTE_DEPS)
+$(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_1_cts.odb flow/grt.tcl flow/ties.tcl flow/balance.tcl $(ROUTE_DEPS)
 	$(call run_stage,grt)
 
 $(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_grt.odb flow/route.tcl $(ROUTE_DEPS)
@@ -112,12 +112,16 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LA
 
 # The merge reads the DEF with the kit's LEFs given by absolute path, and
 # fills in the cells from the kit's GDS. The SRAMs have no layout in the kit.
+# At the top each partition's abstract places it, and its own GDS fills it.
 GDS_ALLOW_EMPTY ?= fake.*
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
+GDS_PARTITIONS  := $(if $(filter rxtl,$(LEVEL)),$(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/6_final.gds))
+GDS_ARGUMENTS   := $(foreach p,$(if $(GDS_PARTITIONS),$(PARTITIONS)),\
+                     --lef $(BUILD_ROOT)/$(p)/views/$(p).lef --gds $(BUILD_ROOT)/$(p)/6_final.gds)
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py $(GDS_PARTITIONS)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	/usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/gds.time \
 	  $(PYTHON_EXE) scripts/merge_gds.py --platform $(PLATFORM_DIR) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	  --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
+	  $(GDS_ARGUMENTS) --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
 	@echo "$(LEVEL) gds: `cat $(LAYOUT_DIR)/logs/gds.time`"
 
 # Each timing view comes from a session with one corner loaded. The slow one
