@@ -21,22 +21,29 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Macro clock pins off the root
+# Macro and partition clock pins off the root
 # ------------------------------------------------------------------------------
 # Left on the root, the SRAMs get a macro tree of their own that is balanced
 # against neither the registers nor the other macros. They are cut off here
-# and hung on the register tree's leaves once it is built.
+# and hung on the register tree's leaves once it is built. The top's
+# partitions carry a tree of their own behind the pin, so they are cut off
+# too and fed from the spine instead.
+set partition_masters [lsort -unique [lmap {name master x orientation} $strip_partitions {set master}]]
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clocks {}
+set partition_clocks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] in $partition_masters} {
+    lappend partition_clocks $iterm
+  } elseif {[$master isBlock]} {
     lappend macro_clocks $iterm
   }
 }
-foreach iterm $macro_clocks {
+foreach iterm [concat $macro_clocks $partition_clocks] {
   $iterm disconnect
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off [$clock_net getName]"
+puts "cts: [llength $macro_clocks] macro and [llength $partition_clocks] partition clock pins taken off [$clock_net getName]"
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -162,6 +169,13 @@ dict for {name iterms} $macro_pins {
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Partition clock spine
+# ------------------------------------------------------------------------------
+if {[llength $partition_clocks] > 0} {
+  source [file join [file dirname [info script]] spine.tcl]
+}
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
@@ -175,6 +189,29 @@ report_clock_skew -hold
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# A net that joins a port straight to a partition pin beside it stays as it
+# is. No row lies near the mac_ pins, and hold buffers on them went to the
+# rows above the flit check, 100 um away, which overflowed the global route
+# and cost 200 ps of setup.
+set direct 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set beside 1
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {[[[$iterm getInst] getMaster] getName] ni $partition_masters
+        || abs([$pin xMin] - [$box xMin]) + abs([$pin yMin] - [$box yMin]) > $cts_direct_reach * $dbu} {
+      set beside 0
+    }
+  }
+  if {$beside && [llength [$net getITerms]] > 0} {
+    $net setDoNotTouch 1
+    incr direct
+  }
+}
+puts "cts: $direct nets from ports straight to partition pins kept as they are"
+
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin

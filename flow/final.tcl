@@ -30,5 +30,7 @@ write_sdc     $results/6_final.sdc
 # Reports
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 report_stage final
 report_power -scene slow

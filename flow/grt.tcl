@@ -15,6 +15,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_l
 file mkdir $results/reports
 
 # ------------------------------------------------------------------------------
+# Partition ties
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] ties.tcl]
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 # Congestion is allowed so that a route with overflow is still saved, with
@@ -34,6 +39,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair on the routes
 # ------------------------------------------------------------------------------
 global_route -start_incremental
+if {[[ord::get_db_block] findInst clkbuf_spine_root] ne "NULL"} {
+  set balance_estimate -global_routing
+  set balance_shed_only 0
+  source [file join [file dirname [info script]] balance.tcl]
+}
 repair_design
 if {$grt_repair_timing} {
   repair_timing -setup -setup_margin $grt_setup_margin

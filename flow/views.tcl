@@ -35,6 +35,10 @@ if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
   write_spef $results/views/${level}_$corner.spef
+
+  # The timer sees the extracted wires only once they are read back, and
+  # the model would otherwise leave every wire inside the partition out.
+  read_spef $results/views/${level}_$corner.spef
 } else {
   read_sdc $view_sdc
   set_wire_rc -clock -layer M5

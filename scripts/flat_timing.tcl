@@ -124,12 +124,30 @@ if {[dict size $spefs] > 0} {
     }
     read_parasitics $name [dict get $spefs $level]
   }
-  sta::with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     give_up "parasitic annotation report not understood"
   }
+
+  # An output that drives nothing (a spare cell, an unused carry) has no
+  # wire, so no SPEF names it. Only drivers with loads count.
+  set unannotated 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [$pin net]
+      if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+        continue
+      }
+    }
+    incr unannotated
+  }
   if {$unannotated > 0} {
-    give_up "$unannotated drivers without parasitics"
+    give_up "$unannotated drivers with loads but without parasitics"
   }
 }
 

@@ -56,10 +56,16 @@ def main():
     if layout.cell(top_name) is None:
         sys.exit(f"merge_gds: DEF gave no cell {top_name}")
 
-    cell_gds = sorted((platform / "gds").glob("asap7sc7p5t_28_*_220121a.gds"))
-    cell_gds += [path.resolve() for path in arguments.gds]
-    for gds in cell_gds:
+    for gds in sorted((platform / "gds").glob("asap7sc7p5t_28_*_220121a.gds")):
         layout.read(str(gds))
+
+    # A partition's GDS holds the kit's cells again. The copies read first
+    # stay, so that no cell gets its shapes twice, and only the shells and
+    # the cells that are new are filled.
+    further = kdb.LoadLayoutOptions()
+    further.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
+    for gds in arguments.gds:
+        layout.read(str(gds.resolve()), further)
 
     # Only the design's own tree is written.
     merged = kdb.Layout()

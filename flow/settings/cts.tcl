@@ -21,6 +21,10 @@ set cts_max_skew        30
 set cts_macro_buffer    BUFx8_ASAP7_75t_L
 set cts_macro_lead      2
 
+# Ports at most this far (um) from the partition pins they feed keep their
+# nets unbuffered.
+set cts_direct_reach    10.0
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

@@ -12,6 +12,9 @@ set grt_setup_margin          5
 # where hold wants cells, and hold repair there made no progress
 # in 7 minutes on one pass.
 set grt_repair_timing         [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
+# Constant partition inputs share a tie cell in runs of this many pins along
+# their edge, the flow's fanout limit.
+set tie_run                   32
 
 # ------------------------------------------------------------------------------
 # Detailed route and fill

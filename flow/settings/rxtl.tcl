@@ -68,6 +68,23 @@ set pdn_m9              {width 1.6   spacing 3.4   pitch 10.0 offset 2.0}
 set bump_pitch          40.0
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The spine runs along the middle of the north band, 15.1 um of rows from
+# 207.9 um up. The spine's long wires scale less from FF to SS than the
+# register trees' cells, so the partitions' registers are balanced against
+# the top's on the mean of both corners, which halves the offset at each.
+set cts_spine_y           215.5
+set cts_spine_step        100.0
+set cts_spine_buffer      BUFx12f_ASAP7_75t_L
+set cts_partition_buffer  BUFx4_ASAP7_75t_L
+set cts_delay_buffer      BUFx2_ASAP7_75t_L
+# The register trees' delay buffers drive both tree roots and their wires,
+# about 40 fF, which put 270 ps of slew on a BUFx2.
+set cts_tree_delay_buffer BUFx12f_ASAP7_75t_L
+set cts_balance_corners   {slow fast}
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 set place_density       0.60
