@@ -38,6 +38,7 @@ r2          flit_check  gds    SS       +88.2      0          -56.3      -5,171 
 r2          queue_bank  gds    SS       +87.9      0          -47.1      -22,981   21,757    3        26,240      --        69%    layout_partitions_r2_r3
 r3          flit_check  route  SS       +110.9     0          -29.4      -2,574    79,087    1,704    --          --        --     layout_partitions_r2_r3
 r3          queue_bank  gds    SS       +100.8     0          -43.4      -9,775    17,895    12       26,826      84,155    71%    layout_partitions_r2_r3
+t1          rxtl        gds    SS       -189.9     -2,567     -9.3       -36.5     162       0        --          --        --     top_route
 ==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
 
 Run r1 came from commit 1410e15, with the layout scripts of the run
@@ -45,4 +46,5 @@ uncommitted in the work tree. Sign-off's own figures for r1 stand in its
 record. Run r2 came from commits 75f403d (RTL) and c7ed62b (layout), run r3
 from d34fd0c, with the flit check routed again at a6c0373. Overflow is given
 as congested gcell edges from r2 on. The global-route runs g0 to g4 and b1
-to b4 that led to r2 are in layout_congestion.
+to b4 that led to r2 are in layout_congestion. Run t1 held the partitions of
+commit 14c2749, laid out again, with the top's scripts of commit 39c8836.

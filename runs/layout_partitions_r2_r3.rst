@@ -74,8 +74,14 @@ bounded by passes.
 4 What failed or was not checked
 ================================
 
-- The flit check's full sign-off did not run on r2 or r3; the partial run
-  on r3 is summarized in the README's table once it ends.
+- The flit check's full sign-off did not run on r2 or r3. On r3 it ran
+  parasitics, slack, electrical, routing and clocks. Its extraction and
+  timer now read the partition (on run r1 the timer had rejected the SPEF):
+  one net of 136,359 lacks parasitics; setup misses by 152 ps at SS on
+  ``u_walk_prep.next2_q[180]`` to ``u_walk.entry_q[3]`` (863 endpoints) and
+  by 147 ps on the output ``beat_e_data[267]`` (234 endpoints); hold misses
+  by 13 ps at FF on 429 scan inputs; electrical passes. Routing and clocks
+  had not ended when this record was written.
 - The bank's sign-off on r3 ran only parasitics, slack, electrical, routing
   and clocks; the other checks passed on r2.
 - The workload-driven items (power, IR, gate simulation) did not run on r3.

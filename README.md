@@ -36,8 +36,8 @@ gcell edges in the flit check and from 86,460 to 17,895 in the bank. The
 bank routes with 12 router markers, the flit check with 1,704, almost all in
 the cluster of its walk tables. Sign-off on the bank passes LVS, DRC,
 crossings, equivalence, clocks and SDC, and still misses setup at its input
-ports and a few slews; the flit check's full sign-off has not run on the
-reworked partition. The top has not been routed with these partitions. All
+ports and a few slews; the flit check's sign-off ran on the reworked partition
+for parasitics, slack and electrical (setup -152 ps in the walk tables). The top reaches GDS router-clean (run t1), but with the partitions of an earlier commit, and its sign-off ran only in part. All
 ten testbench runs pass, with 100% line and branch coverage; mutants are
 caught at the top and the bank, and the flit check catches 25 of 30 against
 26 needed. Every miss stands in `signoff/pending` with its figure, and
@@ -60,11 +60,12 @@ extraction unless it says sign-off. Run names refer to
 
 | Target (specification) | Level | Measured | Run and commit | Status |
 |---|---|---|---|---|
-| Core clock 1.05 GHz at SS | flit_check | routed: setup +110.9 ps, hold -29.4 ps (SS) and -22.6 ps (FF) in the flow; sign-off partial run below | r3, d34fd0c and a6c0373 | open |
+| Core clock 1.05 GHz at SS | flit_check | routed: sign-off setup -152 ps (walk tables, 863 endpoints), output setup -147 ps on beat_e_data, hold -13 ps at FF on 429 scan inputs; electrical passes | r3, d34fd0c and a6c0373 | open |
 | | queue_bank | routed: setup +100.8 ps in the flow; sign-off -130 ps setup at input ports (57 endpoints), hold -1.6 ps on 7 scan inputs at FF | r3, d34fd0c | open |
-| | rxtl | placed +70.9 ps, TNS 0 | p3, RTL 0d18614, constraints 5dd11b4 | met at placement |
+| | rxtl | placed +70.9 ps, TNS 0; routed with older partitions: setup -189.9 ps at SS (65 of 81 misses at partition inputs), hold -17.0 ps at FF in the flow; sign-off -1.343 ns on a scan input path in func mode | p3; t1 (partitions of 14c2749, scripts of 39c8836) | open |
 | Routing on M2 to M6, DRC clean | flit_check | 79,087 congested gcell edges at global route, 1,704 router DRC violations, 0 unrouted nets | r3 | open |
 | | queue_bank | 17,895 congested gcell edges, 12 router DRC violations (sign-off: 13 markers), sign-off DRC and LVS pass | r2, r3 | open |
+| | rxtl | 162 congested gcell edges, router clean (no DRC violation, unrouted net or wiring fault); sign-off routing, LVS and DRC not run | t1 | open |
 | Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,153 synthesized, 122,272 laid out | b03f2b1, r3 | estimate corrected, see the specification |
 | | queue_bank | 49,077 synthesized, 84,155 routed (taps left out, spares included) | b03f2b1, r3 | |
 | | rxtl | 16,415 own synthesized | p3 | |
@@ -82,8 +83,8 @@ extraction unless it says sign-off. Run names refer to
 | Mutants 26 of 30, control 14 of 20 | all | rxtl 26/30 and 20/20, bank 26/30 and 18/20, flit check 25/30 and 20/20 | aa7860c | open at the flit check |
 | Netlist equal to the RTL | partitions | sign-off's equivalence passed on the routed bank; CI proves the routed netlists | r2, CI | met at the bank |
 | No control output unknown after reset | all | passes at every level | 1410e15 | met |
-| Static IR drop 2.5% per rail (0.8% a partition) | all | not judged on runs r2 and r3 (the workload run then failed the old credit check) | | open |
-| Flat timing across the levels | all | not run on routed levels | | open |
+| Static IR drop 2.5% per rail (0.8% a partition) | all | partitions' own drop passed under run t1's views; top VSS passed, VDD not judged (a bump point on no VDD wire); summed drop not formed | t1 | open |
+| Flat timing across the levels | all | func SS setup -1,493.5 ps, hold -55.6 ps at FF inside the flit check; shift SS passes | t1 | open |
 | Metal-only respin | all | hooks in the RTL (kept AO21 and tie cells, spare status bit) | | open |
 
 ## Building and testing
