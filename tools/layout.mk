@@ -101,11 +101,6 @@ $(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_1_cts.odb flow/grt.tcl flow/ties.tcl 
 $(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_grt.odb flow/route.tcl $(ROUTE_DEPS)
 	$(call run_stage,route)
 
-# The routed netlist, for the equivalence check of CI.
-$(BUILD_ROOT)/%/5_3_route.v: $(BUILD_ROOT)/%/5_3_route.odb flow/netlist.tcl
-	RESULTS_DIR=$(BUILD_ROOT)/$* STAGE=5_3_route $(LAYPNR) -threads $(THREADS) -no_splash -exit \
-	  -log $(BUILD_ROOT)/$*/logs/netlist.log flow/netlist.tcl > /dev/null
-
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc &: \
     $(LAYOUT_DIR)/5_3_route.odb flow/final.tcl $(ROUTE_DEPS)
 	$(call run_stage,final)
@@ -182,3 +177,8 @@ check-floorplan-bad:
 	  grep -E '^(FAIL|PASS)' $(BUILD_ROOT)/floorplan_bad.log; \
 	  echo "check-floorplan-bad: failed as expected"; \
 	fi
+
+# The routed netlist, for the equivalence check of CI, which names no LEVEL.
+$(BUILD_ROOT)/%/5_3_route.v: $(BUILD_ROOT)/%/5_3_route.odb flow/netlist.tcl
+	RESULTS_DIR=$(BUILD_ROOT)/$* STAGE=5_3_route $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+	  -log $(BUILD_ROOT)/$*/logs/netlist.log flow/netlist.tcl > /dev/null
