@@ -49,7 +49,14 @@ through placement at the top, the early sign-off check, supplies and
 macros, the floorplan, spare, overflow, route and netlist checks (the
 equivalence proof on the last netlist of the flow) and every bad case.
 `make signoff` builds the partitions to GDS and their views and runs the
-full sign-off and every own check.
+full sign-off and every own check. A clean CI run of commit d6482f9 with an
+empty HOME took 93 minutes and stopped on the routed-netlist rule (fixed in
+34a7066) and on two misses of the top now listed (a scan_en path deeper than
+the floorplan check traces, and an inconclusive proof of the placed top);
+the floorplan, netlist and bad-case stages were then run again on that build
+with the fixes and passed, and the top's early check passed. The flow
+scripts of the top (39c8836) were checked on the bank's clock tree, global
+route and detailed route, not in a whole CI run.
 
 ## Targets and measured results
 
