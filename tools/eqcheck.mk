@@ -45,23 +45,25 @@ check-equiv-bad:
 	echo "check-equiv-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
-# Last netlist of the CI layout
+# Layout netlists
 # ----------------------------------------------------------------------------
-# The routed netlist where CI routes the level, else the placed one, proved
-# as the placed netlist below.
+# A stitched netlist of the layout, with scan held off and the scan outputs
+# taken off both sides. Synthesis's stages still guide the search. The
+# argument names the work folder; the netlist is the first prerequisite.
+define eq_layout_run
+	@EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" EQ_REMOVE_PORTS=scan_out \
+	  $(EQ_RUN) $(CHECKS)/$*/$(1) $* $< $(BUILD)/$*/1_synth_stages $(RTL_$*)
+endef
+
+# The placed netlist.
+.PHONY: $(addprefix check-equiv-placed-,$(LEVELS))
+$(addprefix check-equiv-placed-,$(LEVELS)): check-equiv-placed-%: $(BUILD)/%/4_place.v
+	$(call eq_layout_run,equiv_placed)
+
+# The last netlist of the CI layout: routed where CI routes the level, else
+# placed.
 EQ_LAYOUT_NETLIST = $(BUILD)/$(1)/$(if $(filter route,$(CI_STAGE_$(1))),5_3_route,4_place).v
 
 .PHONY: $(addprefix check-equiv-layout-,$(LEVELS))
 $(addprefix check-equiv-layout-,$(LEVELS)): check-equiv-layout-%: $$(call EQ_LAYOUT_NETLIST,$$*)
-	@EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" EQ_REMOVE_PORTS=scan_out \
-	  $(EQ_RUN) $(CHECKS)/$*/equiv_layout $* $< $(BUILD)/$*/1_synth_stages $(RTL_$*)
-
-# ----------------------------------------------------------------------------
-# Placed netlist
-# ----------------------------------------------------------------------------
-# The stitched netlist of the layout, with scan held off and the scan
-# outputs taken off both sides. Synthesis's stages still guide the search.
-.PHONY: $(addprefix check-equiv-placed-,$(LEVELS))
-$(addprefix check-equiv-placed-,$(LEVELS)): check-equiv-placed-%: $(BUILD)/%/4_place.v
-	@EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" EQ_REMOVE_PORTS=scan_out \
-	  $(EQ_RUN) $(CHECKS)/$*/equiv_placed $* $(BUILD)/$*/4_place.v $(BUILD)/$*/1_synth_stages $(RTL_$*)
+	$(call eq_layout_run,equiv_layout)
