@@ -37,8 +37,25 @@ define run_check
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 endef
 
-FLOORPLAN_DEPS := $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
-                  flow/pins.tcl flow/settings/strip.tcl flow/settings/$(LEVEL).tcl
+# Each stage depends on the stamp of its scripts and settings, which changes
+# only with their content, and on the database of the stage before it.
+SETTINGS          := $(FLOW_SDC) flow/setup.tcl flow/libraries.tcl flow/settings/strip.tcl flow/settings/$(LEVEL).tcl
+CTS_SETTINGS      := $(SETTINGS) flow/corners.tcl flow/reports.tcl flow/settings/cts.tcl
+ROUTE_SETTINGS    := $(CTS_SETTINGS) flow/settings/route.tcl
+SCRIPTS_floorplan := $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+SCRIPTS_scan_swap := $(SETTINGS) flow/scan_swap.tcl
+SCRIPTS_pdn       := $(SETTINGS) flow/pdn.tcl
+SCRIPTS_place     := $(SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
+SCRIPTS_cts       := $(CTS_SETTINGS) flow/cts.tcl flow/spine.tcl flow/balance.tcl
+SCRIPTS_grt       := $(ROUTE_SETTINGS) flow/grt.tcl flow/ties.tcl flow/balance.tcl
+SCRIPTS_route     := $(ROUTE_SETTINGS) flow/route.tcl flow/balance.tcl
+SCRIPTS_final     := $(ROUTE_SETTINGS) flow/final.tcl
+SCRIPTS_views     := $(SETTINGS) flow/views.tcl
+SCRIPTS_gds       := scripts/merge_gds.py
+SCRIPTS_netlist   := flow/netlist.tcl
+stamp = $(LAYOUT_DIR)/stamps/$(1).stamp
+
+FLOORPLAN_DEPS := $(NETLIST) $(call stamp,floorplan)
 ifeq ($(LEVEL),rxtl)
 FLOORPLAN_DEPS += $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/views/$(p).lef \
                     $(BUILD_ROOT)/$(p)/views/$(p)_slow.lib)
@@ -74,14 +91,16 @@ views:     $(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.li
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(FLOORPLAN_DEPS)
 	$(call run_stage,floorplan)
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_1_floorplan.odb flow/scan_swap.tcl
+$(LAYOUT_DIR)/stamps/%.stamp: FORCE
+	$(call content_stamp,$(SCRIPTS_$*),$(LEVEL) $* THREADS=$(THREADS))
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_1_floorplan.odb $(call stamp,scan_swap)
 	$(call run_stage,scan_swap)
 
-$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_floorplan.odb flow/pdn.tcl
+$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_floorplan.odb $(call stamp,pdn)
 	$(call run_stage,pdn)
 
-$(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl \
-    flow/spares.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb $(call stamp,place)
 	$(call run_stage,place)
 
 # ------------------------------------------------------------------------------
@@ -89,20 +108,17 @@ $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb f
 # ------------------------------------------------------------------------------
 # These stages load the slow and the fast corner together. Each restarts
 # from the database of the stage before it.
-CTS_DEPS   := flow/corners.tcl flow/libraries.tcl flow/reports.tcl flow/settings/cts.tcl $(FLOW_SDC)
-ROUTE_DEPS := $(CTS_DEPS) flow/settings/route.tcl
-
-$(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl flow/spine.tcl flow/balance.tcl $(CTS_DEPS)
+$(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/4_place.odb $(call stamp,cts)
 	$(call run_stage,cts)
 
-$(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_1_cts.odb flow/grt.tcl flow/ties.tcl flow/balance.tcl $(ROUTE_DEPS)
+$(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_1_cts.odb $(call stamp,grt)
 	$(call run_stage,grt)
 
-$(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_grt.odb flow/route.tcl $(ROUTE_DEPS)
+$(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_grt.odb $(call stamp,route)
 	$(call run_stage,route)
 
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc &: \
-    $(LAYOUT_DIR)/5_3_route.odb flow/final.tcl $(ROUTE_DEPS)
+    $(LAYOUT_DIR)/5_3_route.odb $(call stamp,final)
 	$(call run_stage,final)
 
 # The merge reads the DEF with the kit's LEFs given by absolute path, and
@@ -112,7 +128,7 @@ GDS_ALLOW_EMPTY ?= fake.*
 GDS_PARTITIONS  := $(if $(filter rxtl,$(LEVEL)),$(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/6_final.gds))
 GDS_ARGUMENTS   := $(foreach p,$(if $(GDS_PARTITIONS),$(PARTITIONS)),\
                      --lef $(BUILD_ROOT)/$(p)/views/$(p).lef --gds $(BUILD_ROOT)/$(p)/6_final.gds)
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py $(GDS_PARTITIONS)
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def $(call stamp,gds) $(GDS_PARTITIONS)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	/usr/bin/time -f "%e s %M kB" -o $(LAYOUT_DIR)/logs/gds.time \
 	  $(PYTHON_EXE) scripts/merge_gds.py --platform $(PLATFORM_DIR) --allow-empty '$(GDS_ALLOW_EMPTY)' \
@@ -126,11 +142,11 @@ VIEW_DB   := $(if $(filter handoff,$(MAKECMDGOALS))$(wildcard $(LAYOUT_DIR)/6_fi
 view_spef  = $(if $(filter 6_final,$(VIEW_DB)),$(LAYOUT_DIR)/views/$(LEVEL)_$(1).spef)
 
 $(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.lib $(call view_spef,slow) &: \
-    $(LAYOUT_DIR)/$(VIEW_DB).odb flow/views.tcl
+    $(LAYOUT_DIR)/$(VIEW_DB).odb $(call stamp,views)
 	$(call run_stage,views,CORNER=slow)
 
 define view_rule
-$(LAYOUT_DIR)/views/$(LEVEL)_$(1).lib $(call view_spef,$(1)) &: $(LAYOUT_DIR)/$(VIEW_DB).odb flow/views.tcl
+$(LAYOUT_DIR)/views/$(LEVEL)_$(1).lib $(call view_spef,$(1)) &: $(LAYOUT_DIR)/$(VIEW_DB).odb $(call stamp,views)
 	$$(call run_stage,views,CORNER=$(1),views_$(1))
 endef
 $(foreach corner,typical fast,$(eval $(call view_rule,$(corner))))
