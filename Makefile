@@ -154,13 +154,13 @@ ci-mutants: ci-function
 	  echo "mutants not run: CI_MUTANTS is 0"; \
 	fi
 
-# The partitions go through detailed route, side by side, and the top, which
-# reads their views, through placement. The route check then fails on any
+# Every level goes through detailed route, the partitions side by side and
+# then the top, which reads their views. The route check then fails on any
 # router DRC violation, unrouted net or negative slack that signoff/pending
 # does not list.
 CI_STAGE_flit_check ?= route
 CI_STAGE_queue_bank ?= route
-CI_STAGE_rxtl       ?= place
+CI_STAGE_rxtl       ?= route
 
 .PHONY: $(addprefix ci-layout-,$(LEVELS))
 ci-layout: ci-layout-rxtl
@@ -211,17 +211,16 @@ ci-bad-cases: ci-layout
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-# The partitions go to GDS and their hand-off views, the top, which reads
-# them, as far as its flow goes; then the command runs at every level and the
-# own checks follow. Every step runs, and any failure fails the target.
+# Every level goes to GDS and its hand-off views, the partitions first, since
+# the top reads them; then the command runs at every level and the own
+# checks follow. Every step runs, and any failure fails the target.
 SIGNOFF_CHECKS := check-netlists check-spares check-overflow check-route check-floorplan flat-timing ir-sum
 
 signoff:
 	@failed=0; \
-	for level in $(PARTITIONS); do \
+	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory gds handoff LEVEL=$$level || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory $(CI_STAGE_rxtl) LEVEL=rxtl || failed=1; \
 	for level in $(SELECTED); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff-run/$$level || failed=1; \
 	done; \
