@@ -93,6 +93,17 @@ set_input_delay  {*}$hclk_edge -min 0   [get_ports {scan_in[88]}]
 set_output_delay {*}$hclk_edge -max 200 [get_ports {scan_out[88]}]
 set_output_delay {*}$hclk_edge -min 0   [get_ports {scan_out[88]}]
 
+if {[info exists test_case] && $test_case == 0} {
+  # Functional mode holds scan_en at 0, so every scan flop takes D and none
+  # its SI. The equivalence check of the routed netlist, run with scan_en
+  # held at 0, proves that no register or output depends on scan_in, which
+  # the RTL leaves unread. scan_out carries a chain's last flop, defined
+  # only in shift mode (the RTL ties it low). Setup is therefore not checked
+  # on these ports in functional mode; hold stays.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to   [get_ports {scan_out[*]}]
+}
+
 if {![info exists test_case]} {
   # The flow leaves scan_en and test_mode free and times them on clk. The hclk
   # clock gates and chain 88 read them too, but only while both are held still,

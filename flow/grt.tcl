@@ -45,8 +45,10 @@ if {[[ord::get_db_block] findInst clkbuf_spine_root] ne "NULL"} {
   source [file join [file dirname [info script]] balance.tcl]
 }
 repair_design
-if {$grt_repair_timing} {
+if {$grt_repair_setup} {
   repair_timing -setup -setup_margin $grt_setup_margin
+}
+if {$grt_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement

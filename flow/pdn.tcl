@@ -87,16 +87,27 @@ if {$level eq "rxtl"} {
   set height [expr {double([$die yMax]) / $dbu}]
   set sources {}
   foreach {net_name x0 y0} {VDD 20.0 20.0 VSS 45.0 40.0} {
-    set centres {}
+    # A bump row beyond a strap's end moves onto the strap, 1 um inside it.
+    # The straps stop at the core's edge, and a row at 220 um had stood
+    # on no wire.
+    set spans {}
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
           continue
         }
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set low  [expr {double([$box yMin]) / $dbu}]
+        set high [expr {double([$box yMax]) / $dbu}]
+        if {[dict exists $spans $centre]} {
+          lassign [dict get $spans $centre] other_low other_high
+          set low  [expr {min($low, $other_low)}]
+          set high [expr {max($high, $other_high)}]
+        }
+        dict set spans $centre [list $low $high]
       }
     }
-    set centres [lsort -real -unique $centres]
+    set centres [lsort -real [dict keys $spans]]
     set points {}
     for {set x $x0} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
       set best [lindex $centres 0]
@@ -105,8 +116,10 @@ if {$level eq "rxtl"} {
           set best $centre
         }
       }
+      lassign [dict get $spans $best] low high
       for {set y $y0} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $best $y]
+        set on_strap [expr {min(max($y, $low + 1.0), $high - 1.0)}]
+        lappend points [format {["M9", %.3f, %.3f]} $best $on_strap]
       }
     }
     lappend sources "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"

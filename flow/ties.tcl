@@ -126,11 +126,20 @@ dict for {key pins} $runs {
     set run [lrange $pins $first [expr {$first + $tie_run - 1}]]
     set x [expr {round([tcl::mathop::+ {*}[lmap pin $run {lindex $pin 1}]] / double([llength $run]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap pin $run {lindex $pin 2}]] / double([llength $run]))}]
+    # The nearest row can lie 200 um from the run, so the tie drives a
+    # buffer beside it; a tie alone had left 3.7 ns edges on the run's wire.
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $masters $value]] tie_${name}_${edge}_$tie_count]
+    set tie_net [odb::dbNet_create $block "tie_${name}_${edge}_${tie_count}_out"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tie_buffer] tie_${name}_${edge}_${tie_count}_buf]
     set net [odb::dbNet_create $block "tie_${name}_${edge}_${tie_count}_net"]
-    $tie setLocation {*}[nearest_row_point $x $y]
-    $tie setPlacementStatus PLACED
-    [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
+    set point [nearest_row_point $x $y]
+    foreach cell [list $tie $buffer] {
+      $cell setLocation {*}$point
+      $cell setPlacementStatus PLACED
+    }
+    [$tie findITerm [expr {$value ? "H" : "L"}]] connect $tie_net
+    [$buffer findITerm A] connect $tie_net
+    [$buffer findITerm Y] connect $net
     foreach pin $run {
       set iterm [lindex $pin 3]
       set old [$iterm getNet]
@@ -139,12 +148,13 @@ dict for {key pins} $runs {
       drop_unloaded $old
       incr pin_count
     }
-    $tie setDoNotTouch 1
-    $net setDoNotTouch 1
+    foreach object [list $tie $buffer $tie_net $net] {
+      $object setDoNotTouch 1
+    }
     incr tie_count
   }
 }
-puts "ties: $pin_count constant partition inputs on $tie_count tie cells"
+puts "ties: $pin_count constant partition inputs on $tie_count tie cells and buffers"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -102,6 +102,19 @@ stage     = "layout"
 reason    = "scan flops are swapped in and the chains stitched after floorplan; the ports stand in the RTL with scan_out tied low"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what      = "constant_output"
+names     = ["txl_fc_pd[0]", "txl_fc_pd[1]", "txl_fc_pd[2]", "txl_fc_npd[0]", "txl_fc_npd[1]", "txl_fc_npd[2]", "txl_fc_cpld[0]", "txl_fc_cpld[1]", "txl_fc_cpld[2]"]
+reason    = "data credit limits step by eight credits (one 128-byte line), so their low three bits read 0"
+
+[[allow]]
+what      = "unread_input"
+names     = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason    = "the slave takes word accesses only (haddr[1:0] unread), treats SEQ as NONSEQ and BUSY as IDLE (htrans[0] unread), and no register has write data bits 31 to 16 or 14 to 8"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -116,7 +129,7 @@ reason    = "four-phase handshake request and acknowledge between clk and hclk (
 
 [[crossing]]
 scheme    = "synchroniser"
-from      = ["u_flit_check/status_flags*", "*queue_full_seen*"]
+from      = ["u_flit_check/status_flags*"]
 reason    = "sticky status flags on clk, each synchronized into hclk for the STATUS register"
 
 [[crossing]]

@@ -8,13 +8,16 @@
 set grt_layer_adjustment      0.25
 set grt_congestion_iterations 100
 set grt_setup_margin          5
-# The flit check repairs slew and load alone on its routes. Its rows are full
-# where hold wants cells, and hold repair there made no progress
-# in 7 minutes on one pass.
-set grt_repair_timing         [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
+# The flit check repairs setup on its routes but not hold. Its rows are full
+# where hold wants cells, and hold repair there made no progress in 7
+# minutes on one pass. Without the setup repair, its global routes read
+# -290 ps at SS (TNS -596 ns) where placement had read the design met.
+set grt_repair_setup          1
+set grt_repair_hold           [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
 # Constant partition inputs share a tie cell in runs of this many pins along
 # their edge, the flow's fanout limit.
 set tie_run                   32
+set tie_buffer                BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Detailed route and fill
