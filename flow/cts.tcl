@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] reports.tcl]
 read_db $results/4_place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+if {[info exists placement_wire_scale]} {
+  scale_signal_wires $platform $placement_wire_scale
+}
 
 set_max_fanout 32 [current_design]
 if {$level ne "rxtl"} {

@@ -2,9 +2,9 @@
 # libraries.tcl : standard-cell views of the kit by corner
 # ==============================================================================
 
-# All three threshold flavours are listed, because synthesis may use any of
-# them. Repairs get LVT and RVT only, to keep SLVT under its share.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4*}
+# All three threshold flavours are listed, and repairs may use any of them.
+# The SLVT share is measured after placement against its limit of 32%.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 proc cell_libraries {platform corner} {
   set corner_tag [dict get {slow SS typical TT fast FF} $corner]
@@ -19,4 +19,16 @@ proc cell_libraries {platform corner} {
       $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz
   }
   return $libraries
+}
+
+# The platform's mean signal wire, scaled by the given factor. Placement
+# estimates each net as a Steiner tree, which its global route exceeds.
+proc scale_signal_wires {platform scale} {
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    error "no signal wire in $platform/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
 }

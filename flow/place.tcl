@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $results/3_pdn.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+if {[info exists placement_wire_scale]} {
+  scale_signal_wires $platform $placement_wire_scale
+}
 
 set_dont_use $dont_use_cells
 if {[info exists place_area_per_period]} {
@@ -36,19 +39,99 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # scan_en fans out to every flop; a fanout limit gives it a buffer tree.
 set_max_fanout 32 [current_design]
 
+global_placement -density $place_density -timing_driven -routability_driven -incremental
+
+# ------------------------------------------------------------------------------
+# Output registers at their pins
+# ------------------------------------------------------------------------------
+# A register that drives an output port alone, straight or through a chain
+# of inverters and buffers, is moved to its pin with that chain: its data
+# input has the whole cycle, the port only its budget. The flit check's beat copies had stood
+# between the centre and their edge, 290 ps late at global route.
+# The scan chain's next flop is not counted as a load.
+proc sole_driver {net} {
+  set driver ""
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 ? $driver : ""}]
+}
+
+if {[info exists place_port_registers] && $place_port_registers} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net  [$bterm getNet]
+    set cells {}
+    set inst [sole_driver $net]
+    while {$inst ne "" && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      set inst [sole_driver [[$inst findITerm A] getNet]]
+    }
+    if {$inst eq "" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend cells $inst
+    if {[lsearch -not [lmap cell $cells {$cell getPlacementStatus}] PLACED] >= 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    foreach cell $cells {
+      set width  [[$cell getMaster] getWidth]
+      set height [[$cell getMaster] getHeight]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
+      $cell setLocation $x $y
+    }
+    incr moved
+  }
+  puts "place: $moved output registers moved to their pins"
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
 # A partition's outputs are driven strongly at their pins, so that its
 # abstract shows the top a sharp edge (the top's repair can't reach inside).
 # Every port of a partition gets a buffer at its pin. Sign-off drives a
 # partition's inputs weakly, and an unbuffered input had driven 37 fF of its
-# own wire across the bank, 144 ps late.
+# own wire across the bank, 144 ps late. The buffers go in after the
+# timing-driven placement, which had moved them beside their loads, and are
+# held where the legalizer puts them.
 if {$level ne "rxtl"} {
   set_max_transition 80 [all_outputs]
   buffer_ports -inputs -outputs
 }
-global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 repair_design
+if {[info exists place_padding_masters]} {
+  set_placement_padding -masters [get_lib_cells $place_padding_masters] -left 1 -right 1
+}
 detailed_placement
+if {$level ne "rxtl"} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "place: $held port buffers held at their pins"
+}
 repair_timing -setup
 detailed_placement
 improve_placement

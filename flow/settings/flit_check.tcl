@@ -67,9 +67,19 @@ set pdn_pin_layer       M6
 # Placement
 # ------------------------------------------------------------------------------
 set place_density       0.68
+# The global routes of run r4 carried 1.5 times the wire capacitance that
+# placement had estimated (bank, 566 sampled nets), and setup fell from
+# +16 ps after the tree to -285 ps on them. Placement and the tree's repair
+# estimate with wires that much heavier.
+set placement_wire_scale 1.5
 # Repair may spend 20% of area per 1% of period: the trees are wire-bound
 # and the core has room (-84 against -97 ps placed, at the same area).
 set place_area_per_period 20
+set place_port_registers 1
+# The router's violations gathered where the walk tables' eight-pin gates
+# (AO332, OA332) stand side by side. A site on each side of them leaves the
+# router room to reach their pins.
+set place_padding_masters {AO332* OA332* AO333* OA333* AO222* OA222* OA331* AO331* AO33* OA33*}
 # Chains run in vertical stripes, down and back up, so each starts and ends
 # below its own pair of scan pins on the north edge.
 set scan_stripes        vertical

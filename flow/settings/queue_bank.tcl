@@ -83,6 +83,11 @@ set pdn_pin_layer       M6
 # Placement
 # ------------------------------------------------------------------------------
 set place_density       0.70
+# The global routes of run r4 carried 1.5 times the wire capacitance that
+# placement had estimated (bank, 566 sampled nets), and setup fell from
+# +16 ps after the tree to -285 ps on them. Placement and the tree's repair
+# estimate with wires that much heavier.
+set placement_wire_scale 1.5
 # Chains run in vertical stripes, down and back up, so each starts and ends
 # below its own pair of scan pins on the north edge.
 set scan_stripes        vertical
