@@ -27,3 +27,25 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
 }
+
+# Router violations, unrouted signal nets (two or more pins and no wire),
+# wiring faults and antennas, on one line for the route check.
+proc report_route_checks {prefix stage} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  detailed_route -check_only -output_drc ${prefix}_check.rpt
+  set report [open ${prefix}_check.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  set faults [check_wiring]
+  set antennas [check_antennas -report_file ${prefix}_antenna.rpt]
+  puts "$stage: $violations DRC violations, $unrouted unrouted nets, $faults wiring faults, $antennas antenna violations"
+}

@@ -51,24 +51,7 @@ if {[$block findInst clkbuf_spine_root] ne "NULL"} {
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-# A signal net is unrouted if it joins two or more pins and has no wire.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-detailed_route -check_only -output_drc $results/reports/5_3_route_check.rpt
-set report [open $results/reports/5_3_route_check.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-set faults [check_wiring]
-set antennas [check_antennas -report_file $results/reports/5_3_antenna.rpt]
-puts "route: $violations DRC violations, $unrouted unrouted nets, $faults wiring faults, $antennas antenna violations"
+report_route_checks $results/reports/5_3_route route
 
 # The database is written before extraction, which drops the router's
 # patches.

@@ -20,6 +20,13 @@ set tie_run                   32
 set tie_buffer                BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------------------
+# Setup is repaired to a small margin there, and hold to the margin of the
+# tree's stage, on the extracted wires that sign-off also reads.
+set eco_setup_margin          2
+
+# ------------------------------------------------------------------------------
 # Detailed route and fill
 # ------------------------------------------------------------------------------
 # The router is bounded by its count of passes, which always ends a pass.

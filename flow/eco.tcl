@@ -1,0 +1,109 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+read_db $results/5_3_route.odb
+read_tree_constraints
+source $platform/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock $clock_routing_layer-$max_routing_layer
+file mkdir $results/reports
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Timing on the extracted routes
+# ------------------------------------------------------------------------------
+read_spef $results/5_3_route.spef
+report_corner_slack routed
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Each cell's master and place and each net's pins are noted first, so that
+# only the nets that the repair changed lose their wires and are routed
+# again.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation]
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [cell_state $inst]
+}
+set pins {}
+foreach net [$block getNets] {
+  dict set pins [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that kept their master and place are locked while the new and
+# resized ones are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+      && [dict get $cells $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$changed || ![dict exists $cells [$inst getName]]
+        || [dict get $cells [$inst getName]] ne [cell_state $inst]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, $rerouted nets to route again"
+global_route -end_incremental
+check_placement
+
+# ------------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ------------------------------------------------------------------------------
+detailed_route -output_drc $results/reports/5_4_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $droute_end_iter -droute_time_limit $droute_time_limit -verbose 1
+report_route_checks $results/reports/5_4_eco eco
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $results/5_4_eco.odb
+
+# ------------------------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $results/5_4_eco.spef
+read_spef $results/5_4_eco.spef
+report_stage eco
+report_wire_length -summary -detailed_route
