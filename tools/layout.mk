@@ -49,6 +49,7 @@ SCRIPTS_place     := $(SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch
 SCRIPTS_cts       := $(CTS_SETTINGS) flow/cts.tcl flow/spine.tcl flow/balance.tcl
 SCRIPTS_grt       := $(ROUTE_SETTINGS) flow/grt.tcl flow/ties.tcl flow/balance.tcl
 SCRIPTS_route     := $(ROUTE_SETTINGS) flow/route.tcl flow/balance.tcl
+SCRIPTS_eco       := $(ROUTE_SETTINGS) flow/eco.tcl
 SCRIPTS_final     := $(ROUTE_SETTINGS) flow/final.tcl
 SCRIPTS_views     := $(SETTINGS) flow/views.tcl
 SCRIPTS_gds       := scripts/merge_gds.py
@@ -61,7 +62,7 @@ FLOORPLAN_DEPS += $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/views/$(p).lef \
                     $(BUILD_ROOT)/$(p)/views/$(p)_slow.lib)
 endif
 
-.PHONY: floorplan pdn place cts grt route final gds handoff views check-floorplan check-floorplan-bad picture
+.PHONY: floorplan pdn place cts grt route eco final gds handoff views check-floorplan check-floorplan-bad picture
 
 # Without LEVEL every level is run, partitions first, since the top reads
 # their views.
@@ -71,7 +72,7 @@ floorplan pdn place check-floorplan picture:
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
 
-views cts grt route final gds handoff:
+views cts grt route eco final gds handoff:
 	@for level in $(PARTITIONS); do \
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
@@ -83,6 +84,7 @@ place:     $(LAYOUT_DIR)/4_place.odb
 cts:       $(LAYOUT_DIR)/5_1_cts.odb
 grt:       $(LAYOUT_DIR)/5_2_grt.odb
 route:     $(LAYOUT_DIR)/5_3_route.odb
+eco:       $(LAYOUT_DIR)/5_4_eco.odb
 final:     $(LAYOUT_DIR)/6_final.odb
 gds:       $(LAYOUT_DIR)/6_final.gds
 views:     $(LAYOUT_DIR)/views/$(LEVEL).lef $(LAYOUT_DIR)/views/$(LEVEL)_slow.lib \
@@ -117,8 +119,13 @@ $(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_1_cts.odb $(call stamp,grt)
 $(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_grt.odb $(call stamp,route)
 	$(call run_stage,route)
 
+# The last violations are repaired on the routed database, and the changed
+# nets routed again.
+$(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_3_route.odb $(call stamp,eco)
+	$(call run_stage,eco)
+
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc &: \
-    $(LAYOUT_DIR)/5_3_route.odb $(call stamp,final)
+    $(LAYOUT_DIR)/5_4_eco.odb $(call stamp,final)
 	$(call run_stage,final)
 
 # The merge reads the DEF with the kit's LEFs given by absolute path, and
