@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
-read_db $results/5_3_route.odb
+read_db $results/5_4_eco.odb
 read_tree_constraints
 source $platform/setRC.tcl
 
