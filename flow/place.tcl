@@ -95,6 +95,11 @@ if {[info exists place_port_registers] && $place_port_registers} {
     incr moved
   }
   puts "place: $moved output registers moved to their pins"
+
+  # The moved registers join the chains at their new places. Left in the
+  # chains of the first placement, each drew two scan wires back across
+  # the partition, and the horizontal wire of the flit check grew by half.
+  source [file join [file dirname [info script]] scan_stitch.tcl]
 }
 
 # ------------------------------------------------------------------------------

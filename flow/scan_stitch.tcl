@@ -55,10 +55,17 @@ proc port_net {block name} {
 }
 
 # A net left without loads loses its driver, and so on up the cone (the tie
-# cell and port buffer that held a scan output low).
+# cell and port buffer that held a scan output low). Flops stay: when the
+# chains are stitched again, a scan output leaves the last flop of its
+# old chain.
 proc remove_dangling {block net} {
   if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
     return
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(TIE|BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
   }
   set inputs {}
   foreach iterm [$net getITerms] {
@@ -93,13 +100,14 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $scan_chains] == 1} {
-  set scan_chains [list clk $scan_chains]
+  set chains_by_clock [list clk $scan_chains]
   set first_port 0
 } else {
+  set chains_by_clock $scan_chains
   set first_port $scan_first_port
 }
 foreach root [dict keys $flops] {
-  if {![dict exists $scan_chains $root]} {
+  if {![dict exists $chains_by_clock $root]} {
     error "scan_stitch: flops on $root, which has no chains"
   }
 }
@@ -134,7 +142,7 @@ proc pin_position {block port vertical} {
 
 set vertical [expr {$scan_stripes eq "vertical"}]
 set port $first_port
-foreach {root count} $scan_chains {
+foreach {root count} $chains_by_clock {
   set members {}
   foreach member [expr {[dict exists $flops $root] ? [dict get $flops $root] : {}}] {
     lassign $member name x y
@@ -169,7 +177,11 @@ foreach {root count} $scan_chains {
     set previous [port_net $block "scan_in\[$chain_port\]"]
     foreach name $order {
       set inst [$block findInst $name]
-      [$inst findITerm SI] connect $previous
+      set scan_input [$inst findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "${name}_scan_q"]
