@@ -26,7 +26,10 @@ set clock_routing_layer M4
 # The header regfiles stand 55 um apart in the band between the rows, 22 um
 # below the north row, each with its own pin column. Their pins are small
 # squares, so the regfiles sit on the M4 track grid and on a multiple of
-# 0.108 um, or the router finds no access point.
+# 0.108 um, or the router finds no access point. Each pin edge also stands
+# just right of a VDD strap on M5 (0.012 um), so that no strap crosses the
+# pins; at 91.044 um one crossed regfile 1 1.2 um inside its edge, where
+# the router left up to 201 markers.
 # Names are matched as glob patterns against the instance names, in the
 # order of a sort, so that the RTL's hierarchy names may change.
 set macro_halo          2.0
@@ -36,7 +39,7 @@ set macro_rows {
     {17.172  155.664 R0} {63.936  155.664 R0} {97.186  155.664 MY} {143.964 155.664 MY}
   }
   fakeregfile_128x64 {
-    {36.072  100.080 R0} {91.044  100.080 R0} {146.232 100.080 R0}
+    {36.072  100.080 R0} {90.072  100.080 R0} {146.232 100.080 R0}
   }
 }
 
