@@ -45,7 +45,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The flit check repairs hold on the tree's estimate only. On its routed
+# run r5, hold repair here added 4,131 buffers into full rows, and routing
+# their 8,698 nets again took the router from 8,930 to 60,222 violations.
+set eco_repair_hold [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
+if {$eco_repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Cells that kept their master and place are locked while the new and
 # resized ones are legalized around them.
