@@ -339,6 +339,25 @@ through the decision to a pop class register placed towards a bank. The
 decision itself has 107 ps, the next-TLP records 158 ps and the summary
 compares 58 ps.
 
+Wire estimate at placement
+==========================
+
+Placement and the clock tree stage repair timing on wires estimated from
+each net's Steiner tree at the kit's mean signal wire (32.3 mohm and
+0.173 fF per um). The global routes take longer ways round blockages and
+congestion, and change layers through vias. On the bank's global route of
+run r4, 566 sampled signal nets carried 1.53 times the estimated wire
+capacitance in sum (median 1.37), and 1.44 to 1.58 times in each range of
+net size from 0.2 to 100 fF. Setup there fell from +16 ps after the clock
+tree to -285 ps on the global routes, and repair on the routes left -132 ps
+(TNS -45.1 ns).
+
+The partitions therefore estimate with the mean wire scaled by 1.5 in
+resistance and capacitance, in placement and in the clock tree stage. The
+bank's global route of run r5 then read -226 ps before and -73 ps after its
+repair (TNS -0.59 ns), at 0.5% more cell area. The top keeps the kit's mean
+wire, whose nets run mostly along open channels.
+
 Bump pitch and IR split
 =======================
 
