@@ -133,6 +133,11 @@ from      = ["u_flit_check/status_flags*"]
 reason    = "sticky status flags on clk, each synchronized into hclk for the STATUS register"
 
 [[crossing]]
+scheme    = "static"
+from      = ["scan_in"]
+reason    = "scan inputs are held still in functional use, where scan_en is 0 and no flop takes SI; they shift only in test, where scan_en is 1 and both clocks run at the shift period"
+
+[[crossing]]
 scheme    = "qualified"
 from      = ["u_check_counters.snapshot*", "u_issue_counters.snapshot*", "u_status_clk.seq_hold*", "u_regfile.snapshot_clear*"]
 reason    = "counter snapshots, the expected sequence number and the clear-on-snapshot choice, held through a handshake and sampled once its synchronized request or acknowledge arrives"
