@@ -48,4 +48,55 @@ if {$routed} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+
+  # --------------------------------------------------------------------------
+  # Supply pins in pieces
+  # --------------------------------------------------------------------------
+  # The top's IR analysis draws a partition's current at the centre of each
+  # of its supply pin shapes. Whole straps put the flit check's 74 mA on
+  # eleven points in its middle column (run t4). Pieces one top strap pitch
+  # long draw it along the straps, where the cells below take it.
+  set supply_pin_piece 10.0
+  set lef_in [open $results/views/$level.lef]
+  set lines  [split [read $lef_in] "\n"]
+  close $lef_in
+  set supply 0
+  set pieces 0
+  set text {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set supply 0
+    }
+    if {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+    }
+    if {!$supply || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+      lappend text $line
+      continue
+    }
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    set low  [expr {$horizontal ? $x0 : $y0}]
+    set high [expr {$horizontal ? $x1 : $y1}]
+    set count [expr {max(1, int(round(($high - $low) / $supply_pin_piece)))}]
+    for {set piece 0} {$piece < $count} {incr piece} {
+      set from [format %.3f [expr {$low + ($high - $low) * $piece / $count}]]
+      set to   [format %.3f [expr {$low + ($high - $low) * ($piece + 1) / $count}]]
+      if {$piece == $count - 1} {
+        set to $high
+      }
+      if {$piece == 0} {
+        set from $low
+      }
+      if {$horizontal} {
+        lappend text "${indent}RECT  $from $y0 $to $y1 ;"
+      } else {
+        lappend text "${indent}RECT  $x0 $from $x1 $to ;"
+      }
+      incr pieces
+    }
+  }
+  set lef_out [open $results/views/$level.lef w]
+  puts -nonewline $lef_out [join $text "\n"]
+  close $lef_out
+  puts "views: supply pins written as $pieces pieces"
 }
