@@ -52,3 +52,17 @@ proc read_tree_constraints {} {
     set_max_transition 80 [all_outputs]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Hold repair with the kit's delay cells
+# ------------------------------------------------------------------------------
+# The bar on fractional drives also bars the HB delay cells. At FF an
+# HB4xp67 delays 34 ps on 0.102 um2 and a BUFx2 13 ps on 0.073 um2, and the
+# flit check of run r5 held 10,752 BUFx2 and BUFx4 for hold, each a net more
+# in its most crowded rows. Hold repair alone may take them.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells $::hold_cells]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $delay_cells
+}

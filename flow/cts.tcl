@@ -218,7 +218,7 @@ puts "cts: $direct nets from ports straight to partition pins kept as they are"
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

@@ -51,7 +51,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # their 8,698 nets again took the router from 8,930 to 60,222 violations.
 set eco_repair_hold [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
 if {$eco_repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 }
 
 # Cells that kept their master and place are locked while the new and

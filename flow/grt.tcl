@@ -50,7 +50,7 @@ if {$grt_repair_setup} {
   repair_timing -setup -setup_margin $grt_setup_margin
 }
 if {$grt_repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 }
 detailed_placement
 global_route -end_incremental

@@ -5,6 +5,7 @@
 # All three threshold flavours are listed, and repairs may use any of them.
 # The SLVT share is measured after placement against its limit of 32%.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set hold_cells     {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 proc cell_libraries {platform corner} {
   set corner_tag [dict get {slow SS typical TT fast FF} $corner]

@@ -39,7 +39,11 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # scan_en fans out to every flop; a fanout limit gives it a buffer tree.
 set_max_fanout 32 [current_design]
 
-global_placement -density $place_density -timing_driven -routability_driven -incremental
+set routability_args {}
+if {[info exists place_max_density]} {
+  set routability_args [list -routability_max_density $place_max_density]
+}
+global_placement -density $place_density -timing_driven -routability_driven {*}$routability_args -incremental
 
 # ------------------------------------------------------------------------------
 # Output registers at their pins

@@ -67,6 +67,11 @@ set pdn_pin_layer       M6
 # Placement
 # ------------------------------------------------------------------------------
 set place_density       0.68
+# Room for wires is made by swelling cells where routes crowd, and the
+# placer raises its density target to fit them. In run r5 that target rose
+# from 0.68 to 0.97, and 85 of 279 bins of 10 um ended over 90% full, where
+# the router left its markers. The target may rise to 0.78 at most.
+set place_max_density   0.78
 # The global routes of run r4 carried 1.5 times the wire capacitance that
 # placement had estimated (bank, 566 sampled nets), and setup fell from
 # +16 ps after the tree to -285 ps on them. Placement and the tree's repair

@@ -9,8 +9,9 @@ set grt_layer_adjustment      0.25
 set grt_congestion_iterations 100
 set grt_setup_margin          5
 # The flit check repairs setup on its routes but not hold. Its rows are full
-# where hold wants cells, and hold repair there made no progress in 7
-# minutes on one pass. Without the setup repair, its global routes read
+# where hold wants cells: in run r7 the first pass there took the worst hold
+# from -42 to -78 ps as the new cells pushed others aside, and four passes
+# added 10,358 cells. Without the setup repair, its global routes read
 # -290 ps at SS (TNS -596 ns) where placement had read the design met.
 set grt_repair_setup          1
 set grt_repair_hold           [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
