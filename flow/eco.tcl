@@ -45,6 +45,10 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+# Slew and load on the extracted wires first. Hold repair can buffer for
+# slew with the delay cells that it may take: in run r7 an HB1xp67 drove
+# 21.7 fF of a bank input's wire with a 507 ps edge.
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 # The flit check repairs hold on the tree's estimate only. On its routed
 # run r5, hold repair here added 4,131 buffers into full rows, and routing
