@@ -89,6 +89,20 @@ unknowns=$(grep -cE '^(x|z|undriven|full_case|parallel_case) ' "$work/in/ref.fin
 echo "reference: $unknowns findings of x, z, undriven or case pragmas"
 
 # ----------------------------------------------------------------------------
+# Hint stages
+# ----------------------------------------------------------------------------
+# eqcheck reads each stage file alone, without the box file of input_paths.
+# A top's stages instantiate the partitions, so the box ports are appended
+# to the copies in in/st, or every stage is refused and the search runs
+# unguided. Hints are not trusted, so a pass still rests on the checked proof.
+if [ -n "${EQ_BLACKBOXES:-}" ]; then
+  [ -s "$work/in/ref.v.boxes" ] || fail "no box ports beside the reference"
+  for stage in "$work"/in/st/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
+
+# ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
 # Every clock input is listed. With two clocks the pulse and crossing rule is
@@ -131,6 +145,11 @@ start=$(date +%s)
 status=$?
 seconds=$(( $(date +%s) - start ))
 tail -5 "$work/run.log"
+
+# A refused stage only costs time, and may turn a proof into no answer.
+if grep -q 'ladder left out' "$work/run.log"; then
+  echo "hint stages not read: $(grep -m1 -o 'ladder left out.\{0,160\}' "$work/run.log")"
+fi
 echo "eqcheck exit $status after $seconds s, clocks ${clocks[*]}, work $work"
 case $status in
   0) echo "PASS equiv $top: netlist equal to the RTL ($seconds s)" ;;
