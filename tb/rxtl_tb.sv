@@ -530,12 +530,12 @@ module rxtl_tb;
     return corrupt_every;
   endfunction
 
-  function automatic bit credit_fits(int c, int dcred);
+  function automatic bit credit_fits(int c, int dcred, int count = 1);
     int headers;
     int data;
     headers = (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF;
     data = (fc_data_view[c] - consumed_data[c]) & 16'hFFFF;
-    return headers >= 1 && headers < 2048 && data >= dcred && data < 32768;
+    return headers >= count && headers < 2048 && data >= dcred && data < 32768;
   endfunction
 
   function automatic void hand_over(tlp_c t);
@@ -2042,23 +2042,32 @@ module rxtl_tb;
   // beat, then one or two NOP DWs with random upper bytes, then a posted write
   // sized so that the start after it has bit 2 of its position set. The walk
   // enters that beat on the NOP and must find the second start through it.
+  // Entries at DW 29 and 30 put the write at DW 30 or 31, from where it runs
+  // into beat 1, or at DW 0 of beat 1. The exit of beat 0 is then read from
+  // the second-step rows of DWs 29 and 30.
   task automatic nop_case();
+    tlp_c span;
     tlp_c t;
     int   first;
     int   length;
-    for (int e = 5; e <= 25; e += 4) begin
+    int   entries[$] = '{5, 9, 13, 17, 21, 25, 29, 30};
+    foreach (entries[n]) begin
+      int e = entries[n];
       for (int nops = 1; nops <= 2; nops++) begin
-        while (partner.busy() || ordered_pending.size() > 0)
-          @(posedge clk);
-        t = mwr(4 * (e - 1), 1'b0);
-        t.force_span = 1'b1;
-        send_ordered(t);
+        span = mwr(4 * (e - 1), 1'b0);
+        span.force_span = 1'b1;
         first = e + nops;
         length = 4;
         while (((first + length) & 4) == 0)
           length++;
         t = mwr(4 * (length - 3), 1'b0);
         t.nops_before = nops;
+
+        // Both writes are handed over at once. A write held for its credit
+        // leaves NOP DWs up to the end of the flit in its place.
+        while (partner.busy() || ordered_pending.size() > 0 || !credit_fits(CLS_P, span.dcred + t.dcred, 2))
+          @(posedge clk);
+        send_ordered(span);
         send_ordered(t);
         send_ordered(mrd(1'b0));
         send_ordered(cpld(0, 0, 3'd1));
