@@ -45,10 +45,22 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-# Slew and load on the extracted wires first. Hold repair can buffer for
-# slew with the delay cells that it may take: in run r7 an HB1xp67 drove
-# 21.7 fF of a bank input's wire with a 507 ps edge.
-repair_design
+
+# Delay cells off hold paths
+# Hold repair also rebuffers for setup and slew, with the delay cells that
+# it may take. In run r7 an HB1xp67 drove 21.7 fF of a bank input's wire
+# with a 507 ps edge. Every delay cell that hold repair did not name as its
+# own becomes a BUFx2 of its flavour.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^HB[1-4]xp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]
+      && ![string match hold* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+    incr swapped
+  }
+}
+puts "eco: $swapped delay cells off hold paths made BUFx2"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 # The flit check repairs hold on the tree's estimate only. On its routed
 # run r5, hold repair here added 4,131 buffers into full rows, and routing
