@@ -65,9 +65,12 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # The flit check repairs hold on the tree's estimate only. On its routed
 # run r5, hold repair here added 4,131 buffers into full rows, and routing
 # their 8,698 nets again took the router from 8,930 to 60,222 violations.
+# Here hold takes buffers, not delay cells. New cells land where the locked
+# rows leave room, and in run r7 a delay cell placed so drove its wire with
+# a 0.51 ns edge.
 set eco_repair_hold [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
 if {$eco_repair_hold} {
-  repair_hold
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # Cells that kept their master and place are locked while the new and
