@@ -152,7 +152,11 @@ here.
 sign-off report, and adds the worst partition's static drop to the top's on
 the same rail. The sum is held to the specification's 2.5% per rail. Each
 level's own share (1.7% for the top, 0.8% for a partition) is judged by
-sign-off, and the check takes that verdict from the report.
+sign-off, and the check takes that verdict from the report. The top's
+analysis draws a partition's current at the centre of each of its supply pin
+shapes, so each abstract writes its M6 straps as pieces 10 um long. Whole
+straps would load the flit check at eleven points in its middle column, which
+read 4.60% on VDD where the pieces read 0.39% on the same layout.
 
 Both print the figures below and exit non-zero on a miss, on a missing input
 and on a line they cannot read.

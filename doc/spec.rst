@@ -747,7 +747,10 @@ the partitions' M6 pins land, and M8 and M9 for power only. No signal is
 routed on M1 at any level, so a respin can change V1 and above alone. The top
 grid is fed from flip-chip bumps on M9, VDD and VSS staggered, with each rail's
 bumps at most 40 um apart. The sign-off configuration names points along the
-strap under each bump's pad as power sources.
+strap under each bump's pad as power sources. A partition's abstract gives
+each of its M6 supply straps as pieces one M7 strap pitch (10 um) long, so
+that the top's IR analysis, which loads a block at the centre of each supply
+pin shape, draws the partition's current along its straps as its cells do.
 
 The static IR-drop limit of 2.5% per rail is split into 1.7% for the top grid
 and 0.8% inside a partition, because the drops add. Power analysis uses
