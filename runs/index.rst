@@ -52,6 +52,12 @@ t3          rxtl        gds    SS       +4.7       0          +25.3      0      
 t3          rxtl        gds    FF       +227.2     0          +10.0      0         25        0        --          --        76%    top_route_t4
 t4          rxtl        gds    SS       +7.4       0          +22.2      0         48        0        --          37,426    76%    top_route_t4
 t4          rxtl        gds    FF       +219.7     0          +8.5       0         48        0        --          37,426    76%    top_route_t4
+r7          flit_check  gds    SS       +19.4      0          -0.8       -1        52,758    5,869    20,297      --        75%    layout_r7_t5
+r7          flit_check  gds    FF       +168.6     0          -4.9       -52       52,758    5,869    20,297      --        75%    layout_r7_t5
+r7          queue_bank  gds    SS       +5.8       0          +18.9      0         20,703    0        27,096      --        71%    layout_r7_t5
+r7          queue_bank  gds    FF       +107.5     0          +8.1       0         20,703    0        27,096      --        71%    layout_r7_t5
+t5          rxtl        gds    SS       +2.9       0          +24.5      0         224       0        --          --        --     layout_r7_t5
+t5          rxtl        gds    FF       +245.2     0          +8.2       0         224       0        --          --        --     layout_r7_t5
 ==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
 
 Run r1 came from commit 1410e15, with the layout scripts of the run
@@ -70,6 +76,9 @@ flit check of r5 and the bank of r6, from db2e94d. Runs t3 and t4
 hold the same partitions as run t2, with the top's scripts of commits
 a91085d to 6212c04 (t3) and 82fa2cb (t4); run t4 went on from the tree of
 run t3.
+
+Runs r7 and t5 came from commits 506a7a1 to 56b80fd (see their record for
+the flit check's ECO stage).
 
 The file signoff.csv beside this index is written by the sign-off command
 (``signoff run ... --record``), one row per figure of each level's last full
