@@ -82,4 +82,4 @@ the flit check's ECO stage).
 
 The file signoff.csv beside this index is written by the sign-off command
 (``signoff run ... --record``), one row per figure of each level's last full
-run: the top of run t2 and the flit check of run r5.
+run: the top of run t2 and the flit check and the bank of run r7.

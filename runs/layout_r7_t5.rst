@@ -137,6 +137,27 @@ had missed hold by 3.5 ps. Its one miss is slew: 16 pins over 0.32 ns at SS
 and 2 at TT. The run failed only on three pending rows that nothing failed
 under any more (hold, clock slew and the record), which are removed.
 
+On the top of run t5 the run of the IR check alone (``--only ir``) read::
+
+    drop/VDD pass 0.45014 % (at most 1.7), 3.15 mV at clkdly_tree_019035 (403.164, 167.13)
+    drop/VSS pass 0.43186 % (at most 1.7), 3.02 mV at clkdly_tree_019035 (403.164, 167.4)
+
+and ``make ir-sum`` on its report and the partitions' gave 0.74% (5.16 mV)
+on VDD and 0.68% (4.75 mV) on VSS against 2.5%. The top's run of every
+other check but DRC and the function checks (``-j 4``) had passed lock,
+size, structure, equivalence, design, gate simulation, RTL, placement,
+crossings and power (4 of 4 items) when this record was written; its
+timing, electrical, clock, routing, LVS and levels checks were still running.
+A first try of it beside both partitions' runs was stopped by the kernel for
+want of memory.
+
+Flat timing of run t5 (``make flat-timing``) met setup at SS (+3.8 ps) and
+hold at SS (+5.7 ps) in functional mode, both corners in shift mode and
+every boundary path (worst hold +3.2 ps at FF on ``mac_data[223]``), and
+missed functional hold at FF by 5.0 ps on the flit check's
+``u_slot_build.class_count_q[1][3]`` to ``u_tlp_parse.data_q[407]`` SI,
+which its own sign-off reads at -9.8 ps.
+
 5 What failed or was not checked
 ================================
 
@@ -152,3 +173,8 @@ under any more (hold, clock slew and the record), which are removed.
   nets and cost setup, so it was taken out again.
 - The three surviving mutants that no input can reach stay counted by the
   check, and are listed under a row that starts with ``tool:``.
+- The top's DRC was not run in runs t4 and t5, and its timing, electrical,
+  clock, routing, LVS and levels checks of run t5 had not finished. The
+  bench, coverage and mutants checks were not run again on the top of run
+  t5; its RTL is that of run t4, where they passed, and the bench run alone
+  passed with the bench of commit 19774e3.
