@@ -144,18 +144,24 @@ On the top of run t5 the run of the IR check alone (``--only ir``) read::
 
 and ``make ir-sum`` on its report and the partitions' gave 0.74% (5.16 mV)
 on VDD and 0.68% (4.75 mV) on VSS against 2.5%. The top's run of every
-other check but DRC and the function checks (``-j 4``) had passed lock,
+other check but DRC and the function checks (``-j 4``) passed lock,
 size, structure, equivalence, design, gate simulation, RTL, placement,
 crossings, power (4 of 4 items), LVS, grid, parasitics, electrical (13 of
-13) and corners, and missed setup by 0.25 ps at SS on one input, when this
-record was written::
+13) and corners, and missed setup by 0.25 ps at SS on one input::
 
     fail setup/func/SS: -0.000245 ns (at least 0), mac_data[208] to u_flit_check/mac_data[208]; 1 of 16388 endpoints miss
 
 The path runs through a BUFx2 and an HB2xp67 that the hold repair put on
 the input for the hold of the flit check's pin, and the flow had read it
-met by 2.9 ps. Its routing, clock, SDC, constraint, exception and levels
-checks were still running.
+met by 2.9 ps. The run then passed routing, clocks, SDC, constraints,
+exceptions and macros, and ended::
+
+    SIGNOFF FAIL rxtl (not signed off): 21 passed; failed: ir, slack, goals; open: levels
+
+IR failed only on its pending row, which nothing failed under any more
+(removed since). Goals could not be judged, because their figures come from
+the bench, which this run left out. Levels stays open while no partition has
+passed a whole run.
 A first try of it beside both partitions' runs was stopped by the kernel for
 want of memory.
 
@@ -181,8 +187,7 @@ which its own sign-off reads at -9.8 ps.
   nets and cost setup, so it was taken out again.
 - The three surviving mutants that no input can reach stay counted by the
   check, and are listed under a row that starts with ``tool:``.
-- The top's DRC was not run in runs t4 and t5, and its routing, clock,
-  SDC, constraint, exception and levels checks of run t5 had not finished.
+- The top's DRC was not run in runs t4 and t5.
 - Hold repair runs without a setup margin, so on the ``mac_`` inputs it may
   take setup down to zero by its estimate; one input then missed by 0.25 ps
   at sign-off. The

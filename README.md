@@ -51,12 +51,13 @@ them as their cells do: on the layout of run t4 the top's drop then reads
 path, and misses hold by 5.0 ps at FF on a scan path inside the flit check.
 On the top of run t5 the sign-off command has passed lock, size,
 structure, equivalence, design, gate simulation, RTL, placement, crossings,
-power, IR (VDD 0.45% and VSS 0.43%), LVS, electrical, grid, parasitics and
-corners, and the drop summed over the levels is 0.74% on VDD and 0.68% on
-VSS against 2.5%. It misses setup by 0.25 ps at SS on one `mac_` input
-into the flit check, behind the hold cells on that input. Its routing,
-clock, SDC, constraint, exception and levels checks had not finished when
-these figures were committed, and its DRC was not run. All ten testbench runs pass with 100%
+power, IR (VDD 0.45% and VSS 0.43%), LVS, routing, electrical, clocks, SDC,
+constraints, exceptions, grid, macros, parasitics and corners, and the drop
+summed over the levels is 0.74% on VDD and 0.68% on VSS against 2.5%. It
+misses setup by 0.25 ps at SS on one `mac_` input into the flit check,
+behind the hold cells on that input, and levels, since no partition has
+passed a whole run. Its DRC was not run, nor were its bench, coverage and
+mutants checks, which passed on the same RTL in run t4. All ten testbench runs pass with 100%
 line and branch coverage. Every miss stands in `signoff/pending` with its
 figure, and `runs/` records the runs.
 
@@ -85,7 +86,7 @@ extraction unless it says sign-off. Run names refer to
 | | rxtl | flow: setup +2.9 ps at SS, hold +24.5 ps at SS and +8.2 ps at FF; sign-off: setup -0.25 ps at SS on mac_data[208] into the flit check (1 of 16,388 endpoints), met at every other corner and mode; hold met | t5 (56b80fd) | open |
 | Routing on M2 to M6, DRC clean | flit_check | overflow 52,758 tracks on 40,855 gcell edges, 5,869 router violations; sign-off: 7,307 markers and 1,090 shorts, 405 DRC markers, 453 LVS shorts, in one crowded region; no open net | r7 | open |
 | | queue_bank | overflow 20,703 tracks on 17,371 edges, router clean after the ECO stage; sign-off DRC, LVS and routing pass | r7 | met |
-| | rxtl | overflow 224 tracks, router clean; sign-off LVS of t5 passes, its routing check had not finished; t4's passes; DRC of the top since t2 not finished | t5, t4 | open |
+| | rxtl | overflow 224 tracks, router clean; sign-off LVS and routing of t5 pass; DRC of the top since t2 not finished | t5, t4 | open |
 | Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,042 synthesized, 145,971 laid out | b03f2b1, r7 | estimate corrected, see the specification |
 | | queue_bank | 49,066 synthesized, 92,837 laid out | b03f2b1, r7 | |
 | | rxtl | 16,446 own synthesized, 35,903 laid out | t5 | |
