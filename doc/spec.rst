@@ -707,7 +707,7 @@ Position        Instance            Orientation  Note
 ==============  ==================  ===========  ============================================
 West end        ``u_bank0``         MY           outer bank
 West, inner     ``u_bank1``         MY           inner bank
-Centre, south   ``u_flit_check``    R0           3.84 um above the banks, mac_ buffers below
+Centre, south   ``u_flit_check``    R0           3.84 um above the banks, ``mac_`` buffers below
 Centre, north   top logic           n/a          issue unit, fabric channel, credit return
 East, inner     ``u_bank2``         R0           inner bank
 East end        ``u_bank3``         R0           outer bank

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Placement density, delay cells and supply pieces: r7 and t5
-==========================================================
+===========================================================
 
 1 What was run
 ==============
@@ -10,9 +10,8 @@ layout flow again, four threads a stage, with the changes of commits 506a7a1
 to 56b80fd. The flit check's ECO stage ran at commit 01104da; run again at
 56b80fd outside the flow, it wrote the same final DEF (same SHA-256), since
 that commit changes only the bank's and the top's hold repair in the stage.
-Run t5 took the top from a
-new synthesis, which reads the partitions' new timing views, to GDS with
-the flit check and the bank of run r7. The sign-off command ran on the DEF
+Run t5 took the top from a new synthesis, which reads the partitions' new
+timing views, to GDS with the flit check and the bank of run r7. The sign-off command ran on the DEF
 of run t4 with the new abstracts (its ir check only), then in full on the
 flit check and the bank of run r7, and in parts on the top of run t5
 (section 4).
@@ -41,18 +40,23 @@ buffers at the side edges, still fill the bins along those edges.
 **Hold cells.** The flit check of run r5 held 10,752 BUFx2 and BUFx4 for
 hold, because the bar on fractional drives also barred the kit's HB delay
 cells. At FF an HB4xp67 delays 34 ps on 0.102 um2, a BUFx2 13 ps on
-0.073 um2. Hold repair before detailed routing may now take them. Hold
-repair also rebuffers for setup and slew with the cells that it is given, so
-the ECO stage makes every delay cell that hold repair did not name as its
-own a BUFx2 (15 in the bank, 7 in the top), and repairs
-hold on the routed database with buffers. A first bank of run r7, with delay
-cells there too, read setup -44.3 ps and 20 slews over 0.32 ns at
-sign-off, behind an HB1xp67 that drove 21.7 fF with a 507 ps edge and a
-hold cell that left 0.51 ns; its ECO stage with ``repair_design`` instead
-read -113 ps in the flow. Hold repair on the flit check's global routes was
-tried once more and stopped: in its full rows the first pass took hold from
--42 to -78 ps as the new cells pushed others aside, and four passes added
-10,358 cells.
+0.073 um2. Hold repair before detailed routing may now take them.
+
+Hold repair also rebuffers for setup and slew with the cells that it is
+given. The first bank of run r7 read setup -11.7 ps and 20 slews over
+0.32 ns at sign-off, behind an HB1xp67 that hold repair had put in as a
+slew buffer (21.7 fF, a 507 ps edge). Its ECO stage with ``repair_design``
+added seven buffers where the locked rows left room and read -113 ps in the
+flow. With the stray delay cells made BUFx2 but hold on the routed database
+still repaired with delay cells, sign-off read -44.3 ps and 20 slews, the
+worst behind a delay cell that left a 0.51 ns edge. The ECO stage now makes
+every delay cell that hold repair did not name as its own a BUFx2 (15 in
+the bank, 7 in the top) and repairs hold on the routed database with
+buffers.
+
+Hold repair on the flit check's global routes was tried once more and
+stopped: in its full rows the first pass took hold from -42 to -78 ps as
+the new cells pushed others aside, and four passes added 10,358 cells.
 
 **Supply pins of the abstracts.** The top's IR analysis draws a hardened
 block's current at the centre of each of its supply pin shapes. The flit
@@ -75,16 +79,16 @@ The table below gives the flow's figures at SS (setup, hold) and FF (hold)
 in ps, on the extracted routes after the ECO stage, against the runs that
 the top held before.
 
-=============================  ===================  ===================  ===================  ===================
-Figure                         Flit check r5        Flit check r7        Bank r6              Bank r7
-=============================  ===================  ===================  ===================  ===================
-Overflow at global route       77,886 tracks        52,758 tracks        20,324 tracks        20,703 tracks
-Die asking over 100% at grt    63%                  50%                  --                   32%
-Router violations, route       8,930                6,197                --                   421
-Router violations, ECO stage   7,993                5,869                0                    0
-Setup SS / hold SS / hold FF   +8.4 / -7.9 / -12.4  +19.4 / -0.8 / -4.9  -24.2 / +18.3 / +7.0 +5.8 / +18.9 / +8.1
-Cell area um2, utilization     20,391, 75%          20,297, 75%          26,808, 71%          27,096, 71%
-=============================  ===================  ===================  ===================  ===================
+=============================  =====================  =====================  =====================  =====================
+Figure                         Flit check r5          Flit check r7          Bank r6                Bank r7
+=============================  =====================  =====================  =====================  =====================
+Overflow at global route       77,886 tracks          52,758 tracks          20,324 tracks          20,703 tracks
+Die asking over 100% at grt    63%                    50%                    --                     32%
+Router violations, route       8,930                  6,197                  --                     421
+Router violations, ECO stage   7,993                  5,869                  0                      0
+Setup SS / hold SS / hold FF   +8.4 / -7.9 / -12.4    +19.4 / -0.8 / -4.9    -24.2 / +18.3 / +7.0   +5.8 / +18.9 / +8.1
+Cell area um2, utilization     20,391, 75%            20,297, 75%            26,808, 71%            27,096, 71%
+=============================  =====================  =====================  =====================  =====================
 
 The top of run t5 ended router-clean with 224 tracks of overflow at global
 route, at setup +2.9 ps (SS) and hold +24.5 ps (SS) and +8.2 ps (FF) in
