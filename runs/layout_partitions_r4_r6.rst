@@ -26,17 +26,17 @@ configuration, on the flit check of run r5 (section 5).
 The table below gives the flow's figures at SS, in ps and ns, at global
 route after its repair and on the extracted routes after the ECO stage.
 
-===============================  ==============  ===============  ===============  ===============
-Figure                           Bank r3         Bank r6          Flit check r3    Flit check r5
-===============================  ==============  ===============  ===============  ===============
-Global route setup WNS / TNS     -217 / -229 ns  -85 / -1.81 ns   -290 / -596 ns   -45 / -1.53 ns
-Overflow (tracks / gcell edges)  21,113 / 17,509 20,324 / 17,196  79,087 / 62,649  77,886 / 60,857
-Routed setup WNS / TNS (SS)      not timed       -24.2 / -0.05 ns not timed        +8.4 / 0
-Routed hold WNS SS / FF          not timed       +18.3 / +7.0     not timed        -7.9 / -12.4
-Router DRC violations            12              0                1,704            7,993
-Cell area (um2), utilization     26,826, 71%     26,808, 71%      20,051, 74%      20,391, 75%
-SLVT share after placement       1.3%            19.2% (r5)       0.9%             17.9%
-===============================  ==============  ===============  ===============  ===============
+===============================  =================  =================  =================  =================
+Figure                           Bank r3            Bank r6            Flit check r3      Flit check r5
+===============================  =================  =================  =================  =================
+Global route setup WNS / TNS     -217 / -229 ns     -85 / -1.81 ns     -290 / -596 ns     -45 / -1.53 ns
+Overflow (tracks / gcell edges)  21,113 / 17,509    20,324 / 17,196    79,087 / 62,649    77,886 / 60,857
+Routed setup WNS / TNS (SS)      not timed          -24.2 / -0.05 ns   not timed          +8.4 / 0
+Routed hold WNS SS / FF          not timed          +18.3 / +7.0       not timed          -7.9 / -12.4
+Router DRC violations            12                 0                  1,704              7,993
+Cell area (um2), utilization     26,826, 71%        26,808, 71%        20,051, 74%        20,391, 75%
+SLVT share after placement       1.3%               19.2% (r5)         0.9%               17.9%
+===============================  =================  =================  =================  =================
 
 Runs r2 and r3 were timed by the route stage without wires (see the record
 of run t1), so only their sign-off figures compare.

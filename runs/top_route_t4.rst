@@ -68,22 +68,20 @@ timing groups (``--only slack,electrical,clocks,ir,lvs,routing,levels,``
 and the rest of the layout and constraint groups) and a third the DRC
 alone, each with its own output folder.
 
-=================  =============================================  ==========================
-Group              Run t4                                         Run t2
-=================  =============================================  ==========================
-Slack              passes in both modes at every corner           hold -48.1 ps at SS
-Electrical         passes (tie-net slews, port buffers)           986 slews, 1,038 ports
-LVS                passes                                         one short
-Crossings          passes, the scan inputs listed as static       80 unlisted
-Power              passes, flit check 51.87 mW and each bank      banks only
-                   84.83 mW from their own runs
-Clocks, SDC,       pass                                           pass (after stale rows)
-constrained
-Parasitics,        pass                                           pass
-corners, placement
-IR                 VDD 4.60% (32.2 mV) against 1.7%, worst at     VDD not judged, VSS 5.82%
-                   the flit check; VSS not judged                 at every bank's centre
-=================  =============================================  ==========================
+==============================  =============================================  ==========================
+Group                           Run t4                                         Run t2
+==============================  =============================================  ==========================
+Slack                           passes in both modes at every corner           hold -48.1 ps at SS
+Electrical                      passes (tie-net slews, port buffers)           986 slews, 1,038 ports
+LVS                             passes                                         one short
+Crossings                       passes, the scan inputs listed as static       80 unlisted
+Power                           passes, flit check 51.87 mW and each bank      banks only
+                                84.83 mW from their own runs
+Clocks, SDC, constrained        pass                                           pass (after stale rows)
+Parasitics, corners, placement  pass                                           pass
+IR                              VDD 4.60% (32.2 mV) against 1.7%, worst at     VDD not judged, VSS 5.82%
+                                the flit check; VSS not judged                 at every bank's centre
+==============================  =============================================  ==========================
 
 Flat timing (``make flat-timing``) read setup +7.8 ps and hold +6.6 ps at
 SS in functional mode, with every path across a level boundary met (hold
