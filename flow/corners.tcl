@@ -59,10 +59,77 @@ proc read_tree_constraints {} {
 # The bar on fractional drives also bars the HB delay cells. At FF an
 # HB4xp67 delays 34 ps on 0.102 um2 and a BUFx2 13 ps on 0.073 um2, and the
 # flit check of run r5 held 10,752 BUFx2 and BUFx4 for hold, each a net more
-# in its most crowded rows. Hold repair alone may take them.
+# in its most crowded rows. Hold repair alone may take them, and it keeps
+# the setup margin of hold_setup_margin: in run t5 a hold buffer left a top
+# input 0.25 ps short at sign-off.
 proc repair_hold {} {
   set delay_cells [get_lib_cells $::hold_cells]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin
   set_dont_use $delay_cells
+
+  # Hold repair also rebuffers for setup and slew, with the delay cells that
+  # it may take. In run r7 an HB1xp67 drove 21.7 fF of a bank input's wire
+  # with a 507 ps edge. Every delay cell that hold repair did not name as its
+  # own becomes a BUFx2 of its flavour.
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^HB[1-4]xp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]
+        && ![string match hold* [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+      incr swapped
+    }
+  }
+  puts "hold: $swapped delay cells off hold paths made BUFx2"
+  place_hold_cells
+}
+
+# Hold cells at their loads
+# Hold repair puts a delay cell beside the driver. In the bank of run r7,
+# HB1xp67 cells so placed drove 35 to 45 um of wire to the SRAMs' write data
+# pins with edges up to 0.42 ns at SS. Each hold cell further than
+# hold_cell_reach from its loads goes to their centre, and the driver, sized
+# for that wire before, drives it again. The next legalization finds the
+# site. Cells named in the dictionary kept stay where they are.
+proc place_hold_cells {{kept {}}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [dict exists $kept [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {$loads == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    set distance [expr {abs($centre_x - ([$box xMin] + [$box xMax]) / 2)
+                        + abs($centre_y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance > $::hold_cell_reach * $dbu} {
+      $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "hold: $moved hold cells moved to their loads"
 }

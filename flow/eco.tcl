@@ -46,32 +46,15 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Delay cells off hold paths
-# Hold repair also rebuffers for setup and slew, with the delay cells that
-# it may take. In run r7 an HB1xp67 drove 21.7 fF of a bank input's wire
-# with a 507 ps edge. Every delay cell that hold repair did not name as its
-# own becomes a BUFx2 of its flavour.
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[regexp {^HB[1-4]xp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]
-      && ![string match hold* [$inst getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
-    incr swapped
-  }
-}
-puts "eco: $swapped delay cells off hold paths made BUFx2"
-
 repair_timing -setup -setup_margin $eco_setup_margin
-# The flit check repairs hold on the tree's estimate only. On its routed
-# run r5, hold repair here added 4,131 buffers into full rows, and routing
-# their 8,698 nets again took the router from 8,930 to 60,222 violations.
-# Here hold takes buffers, not delay cells. New cells land where the locked
-# rows leave room, and in run r7 a delay cell placed so drove its wire with
-# a 0.51 ns edge.
-set eco_repair_hold [dict get {flit_check 0 queue_bank 1 rxtl 1} $level]
-if {$eco_repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin
-}
+
+# Hold takes buffers here, not delay cells, and the new ones go to their
+# loads, as before routing. The flit check of run r7 read hold -9.8 ps at FF
+# on 98 scan inputs at sign-off, where the flow had read -4.9 ps and 658
+# endpoints under the margin of 6 ps. Its run r5 had added 4,131 buffers
+# here and taken the router from 8,930 to 60,222 violations.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+place_hold_cells $cells
 
 # Cells that kept their master and place are locked while the new and
 # resized ones are legalized around them.

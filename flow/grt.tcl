@@ -45,7 +45,7 @@ if {[[ord::get_db_block] findInst clkbuf_spine_root] ne "NULL"} {
   set balance_shed_only 0
   source [file join [file dirname [info script]] balance.tcl]
 }
-repair_design
+repair_design -slew_margin $grt_slew_margin
 if {$grt_repair_setup} {
   repair_timing -setup -setup_margin $grt_setup_margin
 }

@@ -33,3 +33,5 @@ set cts_direct_reach    10.0
 # buffers (4.3% of area), most on scan paths that met by under 15 ps.
 set cts_setup_margin    10
 set hold_margin         6
+set hold_setup_margin   5
+set hold_cell_reach     10.0

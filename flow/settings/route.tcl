@@ -8,6 +8,10 @@
 set grt_layer_adjustment      0.25
 set grt_congestion_iterations 100
 set grt_setup_margin          5
+# Slews are repaired with 10% in hand, since extracted wires load the
+# drivers more than global routes. The bank of run r7 ended with 31 pins
+# over the limit at SS after the ECO stage.
+set grt_slew_margin           10
 # The flit check repairs setup on its routes but not hold. Its rows are full
 # where hold wants cells: in run r7 the first pass there took the worst hold
 # from -42 to -78 ps as the new cells pushed others aside, and four passes
@@ -32,8 +36,9 @@ set tie_buffer                BUFx16f_ASAP7_75t_R
 # Repair on the routed database
 # ------------------------------------------------------------------------------
 # Setup is repaired to a small margin there, and hold to the margin of the
-# tree's stage, on the extracted wires that sign-off also reads.
-set eco_setup_margin          2
+# tree's stage, on the extracted wires that sign-off also reads. Sign-off
+# read the top's worst endpoint of run t5 3.2 ps below the flow.
+set eco_setup_margin          5
 
 # ------------------------------------------------------------------------------
 # Detailed route and fill
