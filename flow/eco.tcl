@@ -46,7 +46,12 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $eco_setup_margin
+# Setup by sizing alone. Buffers added here land where the locked rows leave
+# room: in the bank of run r8, 835 of them ended 87 ps below the repair's aim
+# once routed. The repair also weighs area lightly here, since it touches
+# few cells.
+set_opt_config -area_per_period $eco_area_per_period
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 
 # Hold takes buffers here, not delay cells, and the new ones go to their
 # loads, as before routing. The flit check of run r7 read hold -9.8 ps at FF

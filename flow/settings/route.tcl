@@ -39,6 +39,7 @@ set tie_buffer                BUFx16f_ASAP7_75t_R
 # tree's stage, on the extracted wires that sign-off also reads. Sign-off
 # read the top's worst endpoint of run t5 3.2 ps below the flow.
 set eco_setup_margin          5
+set eco_area_per_period       20
 
 # ------------------------------------------------------------------------------
 # Detailed route and fill
