@@ -2719,19 +2719,28 @@ module rxtl_tb;
     drain("non-posted remainder", 600);
   endtask
 
-  // 512-byte writes, whose 32 data credits set bit 5, as the second, third
-  // and fourth TLP start of a beat after short reads
-  task automatic late_long_write_case();
-    for (int round = 0; round < 6; round++) begin
-      for (int reads = 1; reads <= 3; reads++) begin
-        for (int i = 0; i < reads; i++)
-          send_ordered(mrd(1'b0));
-        send_ordered(mwr(512, round % 2 == 1));
+  // 512-byte writes and completions, whose 32 data credits set bit 5, as
+  // every TLP start of a beat after 0 to 3 short reads. Each group waits for
+  // an idle partner and for all of its credits, so that it opens a fresh flit
+  // and its starts share the first slot.
+  task automatic late_long_tlp_case();
+    tlp_c long_tlp;
+    auto_source = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int reads = 0; reads <= 3; reads++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          long_tlp = (kind == 0) ? mwr(512, round == 1) : cpld(128, 512);
+          while (partner.busy() || ordered_pending.size() > 0 || beat_queue.size() > 0
+                 || !credit_fits(CLS_NP, 0, reads) || !credit_fits(long_tlp.cls, long_tlp.dcred))
+            @(posedge clk);
+          for (int i = 0; i < reads; i++)
+            send_ordered(mrd(1'b0));
+          send_ordered(long_tlp);
+        end
       end
     end
-    auto_source = 1'b1;
-    drain("late 512-byte writes", 2000);
-    check_credits_idle("after late 512-byte writes");
+    drain("late 512-byte TLPs", 2000);
+    check_credits_idle("after late 512-byte TLPs");
   endtask
 
   task automatic test_credits();
@@ -2740,7 +2749,7 @@ module rxtl_tb;
     start_run();
 
     np_remainder_case();
-    late_long_write_case();
+    late_long_tlp_case();
     header_only_burst(200);
 
     // Posted region nearly full, then one 512-byte write spanning a replay
