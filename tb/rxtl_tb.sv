@@ -1345,7 +1345,8 @@ module rxtl_tb;
     endcase
   endfunction
 
-  // Traffic must be quiet; RO_HELD is checked only when no RO completion was sent
+  // Traffic must be quiet. RO_HELD is compared only when no RO completion was
+  // sent, and no counter may read unknown.
   task automatic check_counters(string when, bit clearing);
     logic [31:0] values[8];
     bit          pending_seen;
@@ -1355,9 +1356,9 @@ module rxtl_tb;
     snapshot(values, pending_seen);
     for (int i = 0; i < 8; i++) begin
       expected = expected_counter(i) - counter_base[i];
-      if (i == CNT_RO_HELD && ro_sent)
-        continue;
-      if (int'(values[i]) != expected)
+      if ($isunknown(values[i]))
+        fail($sformatf("%s: CNT_%s reads %h", when, names[i], values[i]));
+      else if (!(i == CNT_RO_HELD && ro_sent) && int'(values[i]) != expected)
         fail($sformatf("%s: CNT_%s %0d, expected %0d", when, names[i], values[i], expected));
     end
     if (clearing) begin
@@ -2602,6 +2603,25 @@ module rxtl_tb;
     fab_hold[CLS_CPL] = 1'b0;
     drain("ordering reads", 600);
 
+    // A completion without RO that spans two flits is held by posted writes
+    // for 150 cycles, and no cycle may count as RO held
+    fab_hold[CLS_P] = 1'b1;
+    for (int i = 0; i < 72; i++)
+      send(mwr(4, 1'b0));
+    wait_fill(400);
+    wait_cycles(60);
+    completion = cpld(16, 64);
+    completion.force_span = 1'b1;
+    send(completion);
+    wait_cycles(150);
+    if (issued_at(completion) != 0)
+      fail("completion issued before an older posted write");
+    snapshot(values, pending_seen);
+    if (values[CNT_RO_HELD] !== 32'h0)
+      fail($sformatf("CNT_RO_HELD %h with no RO completion sent", values[CNT_RO_HELD]));
+    fab_hold[CLS_P] = 1'b0;
+    drain("completion without RO held", 600);
+
     // Posted credits used up and held: later reads and completions wait behind the posted
     fab_hold[CLS_P] = 1'b1;
     for (int i = 0; i < 72; i++)
@@ -2624,7 +2644,8 @@ module rxtl_tb;
       if (issued_at(held[i]) != 0)
         fail($sformatf("TLP %0d of class %0d issued before an older posted write", i, held[i].cls));
     snapshot(values, pending_seen);
-    if (values[CNT_RO_HELD] == 0 || longint'(values[CNT_RO_HELD]) > cycle - ro_start)
+    if ($isunknown(values[CNT_RO_HELD]) || values[CNT_RO_HELD] == 0
+        || longint'(values[CNT_RO_HELD]) > cycle - ro_start)
       fail($sformatf("CNT_RO_HELD %0d over %0d cycles of an RO completion held by a posted write",
                      values[CNT_RO_HELD], cycle - ro_start));
 
