@@ -2398,6 +2398,65 @@ module rxtl_tb;
       fail("skid case: no three classes read one line group in consecutive cycles");
   endtask
 
+  // Fetch-and-adds of 33 to 36 DW take 9 data credits and two lines, the
+  // most that the non-posted data cap lets the partner hold. One-credit
+  // fetch-and-adds first bring its credits down to 1, so that the next data
+  // step makes 9. The two-line TLP is stored in bank 0 behind 0 to 3 reads,
+  // and once the earlier TLPs are gone, the fabric header credits for the
+  // reads and for it are returned in consecutive cycles, so that it issues
+  // right behind the reads.
+  task automatic np_two_line_case();
+    tlp_c two_line;
+    int   data;
+    int   messages;
+    int   target;
+    int   waited;
+    for (int reads = 0; reads <= 3; reads++) begin
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        data = (fc_data_view[CLS_NP] - consumed_data[CLS_NP]) & 16'hFFFF;
+      end while ((partner.busy() || pending_count() > 0 || beat_queue.size() > 0 || data < 2) && waited < 200);
+
+      // Posted messages first, so that the two-line TLP goes to bank 0
+      messages = (4 - (receiver.splitter.stored_count + data - 1 + reads) % 4) % 4;
+      for (int i = 0; i < messages; i++)
+        send_ordered(message());
+      for (int i = 0; i + 1 < data; i++)
+        send_ordered(fetch_add(1));
+      for (int i = 0; i < reads; i++)
+        send_ordered(mrd(1'b0));
+      two_line = fetch_add(33 + reads);
+      send_ordered(two_line);
+      auto_source = 1'b1;
+      waited = 0;
+      while (!split_by_tag.exists(two_line.tag) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!split_by_tag.exists(two_line.tag)) begin
+        fail($sformatf("two-line case: %0d-DW fetch-and-add not sent on %0d non-posted data credits", 33 + reads,
+                       (fc_data_view[CLS_NP] - consumed_data[CLS_NP]) & 16'hFFFF));
+        break;
+      end
+      if (bank_of(two_line) != 0)
+        fail($sformatf("two-line case: fetch-and-add stored in bank %0d, not 0", bank_of(two_line)));
+      wait_cycles(COMMIT_MARGIN);
+
+      target = issued[CLS_NP] + data - 1;
+      release_headers(messages, data - 1, 0);
+      waited = 0;
+      while (issued[CLS_NP] < target && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(8);
+      release_headers(0, reads + 1, 0);
+      drain("two-line case", 400);
+    end
+  endtask
+
   // The burst of the beat queue derivation, four beats each with a NOP DW at
   // its first position and four short TLPs, then a fifth beat with the last
   // three starts that the caps allow. Payload flits of NOP DWs follow at the
@@ -2478,6 +2537,7 @@ module rxtl_tb;
       fail($sformatf("NPH outstanding %0d after reset, expected %0d", headers, header_cap(CLS_NP)));
 
     skid_case(10, 7);
+    np_two_line_case();
 
     // Reads with no fabric credit until the smallest free header space over the
     // banks is used up: the first bank fills, with one slot left in each other
