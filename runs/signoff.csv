@@ -9,18 +9,18 @@ flit_check,bench_out_bytes_per_cycle_p128,128
 flit_check,bench_out_bytes_per_cycle_p128_cpl128,128
 flit_check,bench_out_bytes_per_cycle_p64,64
 flit_check,bench_out_tlps_per_cycle_mrd,1
-flit_check,cell_area_um2,20219.6
+flit_check,cell_area_um2,20394.9
 flit_check,core_area_um2,27039.4
 flit_check,die_area_um2,28087.5
 flit_check,excepted_endpoints,0
 flit_check,exceptions,1
-flit_check,hold_slack_ns,-0.009779
+flit_check,hold_slack_ns,0.001987
 flit_check,period_ns,0.952
-flit_check,power_mw,50.4102
-flit_check,setup_slack_ns,0.03823
+flit_check,power_mw,50.6831
+flit_check,setup_slack_ns,0.020212
 flit_check,synth_cells,95042
 flit_check,timed_endpoints,95426
-flit_check,wire_length_um,1.53003e+06
+flit_check,wire_length_um,1.54143e+06
 queue_bank,bench_cycles,5435
 queue_bank,bench_in_bytes_per_cycle,128
 queue_bank,bench_in_link_bytes_per_cycle,122.13
