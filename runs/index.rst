@@ -58,6 +58,14 @@ r7          queue_bank  gds    SS       +5.8       0          +18.9      0      
 r7          queue_bank  gds    FF       +107.5     0          +8.1       0         20,703    0        27,096      --        71%    layout_r7_t5
 t5          rxtl        gds    SS       +2.9       0          +24.5      0         224       0        --          --        --     layout_r7_t5
 t5          rxtl        gds    FF       +245.2     0          +8.2       0         224       0        --          --        --     layout_r7_t5
+r8          flit_check  gds    SS       +6.5       0          +8.8       0         55,507    7,691    20,473      --        76%    layout_r8_t7
+r8          flit_check  gds    FF       +171.9     0          +4.9       0         55,507    7,691    20,473      --        76%    layout_r8_t7
+r8          queue_bank  final  SS       -13.1      -18        +24.5      0         21,342    0        27,111      --        71%    layout_r8_t7
+r8          queue_bank  final  FF       +100.5     0          +9.6       0         21,342    0        27,111      --        71%    layout_r8_t7
+t6          rxtl        gds    SS       +7.4       0          +18.6      0         219       0        --          --        --     layout_r8_t7
+t6          rxtl        gds    FF       +245.0     0          +3.6       0         219       0        --          --        --     layout_r8_t7
+t7          rxtl        gds    SS       +13.7      0          +27.0      0         226       0        --          --        --     layout_r8_t7
+t7          rxtl        gds    FF       +254.0     0          +10.1      0         226       0        --          --        --     layout_r8_t7
 ==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
 
 Run r1 came from commit 1410e15, with the layout scripts of the run
@@ -78,8 +86,11 @@ a91085d to 6212c04 (t3) and 82fa2cb (t4); run t4 went on from the tree of
 run t3.
 
 Runs r7 and t5 came from commits 506a7a1 to 56b80fd (see their record for
-the flit check's ECO stage).
+the flit check's ECO stage). Run r8 came from commit 7f1f704, with the flit
+check's ECO stage of commit 616948b, run t6 from 7f1f704 with both
+partitions of run r7, and run t7 from 616948b with the flit check of run r8
+and the bank of run r7.
 
 The file signoff.csv beside this index is written by the sign-off command
 (``signoff run ... --record``), one row per figure of each level's last full
-run: the top of run t2 and the flit check and the bank of run r7.
+run: the top of run t2, the flit check of run r8 and the bank of run r7.

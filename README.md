@@ -16,50 +16,50 @@ four times, 8 x `fakeram7_64x256` and 3 x `fakeregfile_128x64` each).
 
 ![Routed top level](doc/images/rxtl_routed.png)
 
-The picture shows the routed top level of run t5 (banks 0 and 1 west, the
+The picture shows the routed top level of run t7 (banks 0 and 1 west, the
 flit check below the top logic in the centre, with the rows of the `mac_`
 buffers under it, banks 2 and 3 east, the top band along the north edge),
-drawn by flow/picture.tcl from its final DEF
-(`PICTURE_DEF=build/rxtl/6_final.def make picture LEVEL=rxtl`) and scaled
-to 1,200 pixels with ImageMagick (`convert -resize 1200x`), at commit
-56b80fd. The routed partitions that it holds are in
-[doc/images/queue_bank_routed.png](doc/images/queue_bank_routed.png) and
-[doc/images/flit_check_routed.png](doc/images/flit_check_routed.png) (run
-r7), drawn the same way.
+drawn by flow/picture.tcl from its final DEF (`PICTURE_DEF` set to
+`build/rxtl/6_final.def`) and scaled to 1,200 pixels with ImageMagick
+(`convert -resize 1200x`), at commit 616948b. The routed partitions that it
+holds are in
+[doc/images/queue_bank_routed.png](doc/images/queue_bank_routed.png) (run
+r7) and [doc/images/flit_check_routed.png](doc/images/flit_check_routed.png)
+(run r8), drawn the same way.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit b03f2b1 (see
 the specification, section Design). Every level reaches GDS at the frozen
-RTL. The sign-off command has run in full on the flit check and the bank of
-run r7, and in parts on the top of run t5, which holds both (see the record
-of runs r7 and t5).
+RTL. The sign-off command has run in full on the flit check of run r8 and
+the bank of run r7, and on everything but DRC of the top of run t7, which
+holds both (see the record of runs r8 to t7). The top's DRC ran on run t5,
+whose grid run t7 shares.
 
-The flit check of run r7 passes setup at every corner (+38.2 ps at SS),
-electrical, clocks, power and IR, and misses hold by 9.8 ps at FF on 98 scan
-inputs, routing (7,307 markers and 1,090 shorts), DRC (405 markers) and LVS
-(453 shorts) in its most crowded region, and mutants (25 of 30, where three
-survivors change terms that no input can set). A cap on the placement's
-density target took its overflow at global route from 77,886 to 52,758
-tracks, but half of its die still asks for more east-west wire than the
-router fills. The bank of run r7 passes everything but 16 slews at SS and 2
-at TT (worst 0.424 ns against 0.32 ns). The partitions' abstracts now give
-their supply straps in 10 um pieces, so that the top's IR analysis loads
-them as their cells do: on the layout of run t4 the top's drop then reads
-0.39% on VDD and 0.44% on VSS against its 1.7%, where whole straps had read
-4.60%. Flat timing of run t5 meets setup (+3.8 ps at SS) and every boundary
-path, and misses hold by 5.0 ps at FF on a scan path inside the flit check.
-On the top of run t5 the sign-off command has passed lock, size,
-structure, equivalence, design, gate simulation, RTL, placement, crossings,
-power, IR (VDD 0.45% and VSS 0.43%), LVS, routing, electrical, clocks, SDC,
-constraints, exceptions, grid, macros, parasitics and corners, and the drop
-summed over the levels is 0.74% on VDD and 0.68% on VSS against 2.5%. It
-misses setup by 0.25 ps at SS on one `mac_` input into the flit check,
-behind the hold cells on that input, and levels, since no partition has
-passed a whole run. Its DRC was not run, nor were its bench, coverage and
-mutants checks, which passed on the same RTL in run t4. All ten testbench runs pass with 100%
-line and branch coverage. Every miss stands in `signoff/pending` with its
-figure, and `runs/` records the runs.
+Hold repair now keeps 5 ps of setup and puts its cells at their loads, and
+the flit check repairs hold on its routes too. The flit check of run r8
+meets setup (+20.2 ps at SS) and hold (+2.0 ps at FF) at every corner, and
+passes electrical, clocks, power and IR. It misses routing (9,525 markers,
+1,368 of them shorts), DRC (434 markers) and LVS (554 shorts) in the walk
+tables' columns, where the die asks for more east-west wire than M2, M4
+and M6 hold, and mutants (25 of 30, where three survivors change terms that
+no input can set). The bank of run r7 passes everything but 16 slews at SS
+and 2 at TT (worst 0.424 ns against 0.32 ns); its run r8 put the hold cells
+at their loads but missed setup in the flow, so run r7 stays in the top.
+On the top of run t7 the sign-off command has passed lock, size, structure,
+equivalence, design, bench, gate simulation, coverage, mutants, RTL,
+placement, crossings, grid, macros, LVS, electrical, parasitics, slack
+(setup +12.8 ps at SS, hold +9.4 ps at FF), corners and power. Its clocks,
+SDC, constraints, exceptions, IR and routing checks had not ended when
+these figures were taken (they passed on run t5), and levels stays open
+while no partition passes a whole run. The top's DRC of run t5 found 284
+markers, all inside the flit check, and none of the grid's via-stack
+markers of run t2.
+Flat timing of run t7 meets setup (+6.6 ps at SS) and hold (+5.0 ps at
+FF) across the levels in both modes. All ten testbench runs pass with 100%
+line and branch coverage, and the bench now catches three more mutants.
+Every miss stands in `signoff/pending` with its figure, and `runs/` records
+the runs.
 
 CI (`make -j4 -Otarget ci`) runs the function checks with coverage and the
 mutants, the flow at full size through detailed route at every level, the
@@ -81,31 +81,31 @@ extraction unless it says sign-off. Run names refer to
 
 | Target (specification) | Level | Measured | Run and commit | Status |
 |---|---|---|---|---|
-| Core clock 1.05 GHz at SS | flit_check | sign-off: setup +38.2 ps at SS, met at every corner; hold -9.8 ps at FF (98 endpoints, scan inputs), -2.8 ps at SS (2) | r7 (56b80fd) | open |
+| Core clock 1.05 GHz at SS | flit_check | sign-off: setup +20.2 ps at SS and hold +2.0 ps at FF, met at every corner in both modes | r8 (616948b) | met |
 | | queue_bank | sign-off: setup +12.3 ps and hold +8.0 ps, met at every corner in both modes | r7 (56b80fd) | met |
-| | rxtl | flow: setup +2.9 ps at SS, hold +24.5 ps at SS and +8.2 ps at FF; sign-off: setup -0.25 ps at SS on mac_data[208] into the flit check (1 of 16,388 endpoints), met at every other corner and mode; hold met | t5 (56b80fd) | open |
-| Routing on M2 to M6, DRC clean | flit_check | overflow 52,758 tracks on 40,855 gcell edges, 5,869 router violations; sign-off: 7,307 markers and 1,090 shorts, 405 DRC markers, 453 LVS shorts, in one crowded region; no open net | r7 | open |
+| | rxtl | flow: setup +13.7 ps at SS, hold +27.0 ps at SS and +10.1 ps at FF; sign-off: setup +12.8 ps at SS and hold +9.4 ps at FF, met at every corner in both modes (run t5 had missed setup by 0.25 ps behind hold cells) | t7 (616948b) | met |
+| Routing on M2 to M6, DRC clean | flit_check | overflow 55,507 tracks on 43,457 gcell edges, 7,691 router violations; sign-off: 9,525 markers (1,368 of them shorts), 434 DRC markers, 554 LVS shorts, in the walk tables' columns; no open net | r8 | open |
 | | queue_bank | overflow 20,703 tracks on 17,371 edges, router clean after the ECO stage; sign-off DRC, LVS and routing pass | r7 | met |
-| | rxtl | overflow 224 tracks, router clean; sign-off LVS and routing of t5 pass; DRC of the top since t2 not finished | t5, t4 | open |
-| Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,042 synthesized, 145,971 laid out | b03f2b1, r7 | estimate corrected, see the specification |
+| | rxtl | overflow 226 tracks, router clean; sign-off LVS of t7 passes, routing of t7 not ended (passed on t5); DRC of run t5: 284 markers, all inside the flit check, none in the grid | t7, t5 | open |
+| Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,042 synthesized, 148,299 laid out | b03f2b1, r8 | estimate corrected, see the specification |
 | | queue_bank | 49,066 synthesized, 92,837 laid out | b03f2b1, r7 | |
-| | rxtl | 16,446 own synthesized, 35,903 laid out | t5 | |
-| Starting utilization 60% flit check, 62% banks | flit_check | 60.3% at the start, 75% routed | b03f2b1, r7 | met |
+| | rxtl | 16,451 own synthesized, 33,878 laid out | t7 | |
+| Starting utilization 60% flit check, 62% banks | flit_check | 60.3% at the start, 76% routed | b03f2b1, r8 | met |
 | | queue_bank | 62.0% at the start, 71% routed | b03f2b1, r7 | met |
 | Outline 5:1, channels at most 12 um | rxtl | die 1,120.8 x 224.1 um (0.251 mm2), partitions 306.0 x 91.8 and 192.9 x 203.6 um, channels 9.9 to 10.3 um | ef6303f, outline unchanged at b03f2b1 | met |
-| SLVT at most 32% of cells | all | flit check 19.3% of 145,971, bank 19.6% of 92,837, top 11.2% of 35,903 laid-out cells | r7, t5 | met |
+| SLVT at most 32% of cells | all | flit check 19.0% of 148,299, bank 19.6% of 92,837, top 8.9% of 33,878 laid-out cells | r8, r7, t7 | met |
 | Spares 2 to 3% of cell area, 25 um reach | partitions | placed: flit check 2.42%, bank 2.42%; reach at most 6.5 and 8.0 um of every site | r7 | met at placement |
 | Scan chains 32 / 12 per bank / 8 + 1 | all | 89 chains; 32 x 713-714 flops in the flit check | r3 | met |
 | Ack/Nak within 8 cycles of beat 0 | flit_check + rxtl | 6 cycles | bench | met in the bench |
 | Pop to next header eligible within 7 cycles | rxtl | 5 cycles | 0d18614, issue model | met |
-| Testbench runs | rxtl | 10 of 10 pass | aa7860c | met |
+| Testbench runs | rxtl | 10 of 10 pass | 000cec7 | met |
 | Input 128 and output 128 bytes per cycle | rxtl | in 128.00 over the beat cycles (122.13 over all cycles at the link rate); out 128.00 on the 256/512 mix and on 128-byte posted writes | aa7860c | met in the bench |
 | Coverage 90% lines and branches | all | 100% lines and branches at every level | aa7860c | met, in CI |
-| Mutants 26 of 30, control 14 of 20 | all | sign-off passes at the top (t4) and the bank (r7); flit check 25 of 30 and 20 of 20, three survivors that no input can reach | t4, r7 | open at the flit check |
-| Netlist equal to the RTL | all | sign-off's equivalence and RTL checks pass at every level; the equivalence proof of the routed top (run t4) is conclusive now and proves it equal | t5, r7, 8b015e1 | met |
+| Mutants 26 of 30, control 14 of 20 | all | sign-off passes at the top (t7) and the bank (r7); flit check 25 of 30 and 20 of 20 (r8), three survivors that no input can reach; the bench catches three survivors of the top's and the bank's checks that it missed, and two more are equivalent | t7, r7, r8, 000cec7 | open at the flit check |
+| Netlist equal to the RTL | all | sign-off's equivalence and RTL checks pass at every level; the equivalence proof of the routed top (run t4) is conclusive now and proves it equal | t7, r8, r7, 8b015e1 | met |
 | No control output unknown after reset | all | passes at every level | 1410e15 | met |
 | Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | bank 0.29% and flit check 0.17% (their sign-off); top VDD 0.45% and VSS 0.43% (t5 sign-off); summed over the levels 0.74% (VDD) and 0.68% (VSS) | r7, t5 | met |
-| Flat timing across the levels | all | func SS setup +3.8 ps and hold +5.7 ps, every boundary path met (hold +3.2 ps at FF); hold -5.0 ps at FF (func) on a scan path inside the flit check; shift met at SS and FF | t5 | open |
+| Flat timing across the levels | all | func setup +6.6 ps at SS, hold +8.8 ps at SS and +5.0 ps at FF; shift hold +13.1 ps at SS and +6.0 ps at FF; boundary paths +22.3 ps (setup) and +13.2 ps (hold at FF) | t7 | met |
 | Metal-only respin | all | hooks in the RTL (kept AO21 and tie cells, spare status bit) | | open |
 
 ## Building and testing
