@@ -209,11 +209,18 @@ TT        +171.2 ps        +17.6 ps
 FF        +248.4 ps        +9.4 ps
 ========  ===============  ===============
 
-Run t6 had read setup +9.6 ps at SS and hold +9.6 ps at FF before it was
-stopped. Clocks, SDC, constraints, exceptions, IR, routing, levels, goals
-and faults of run t7 had not ended when this record was written; on run t5
-all but levels and goals passed, and levels stays open while no partition
-has passed a whole run.
+It then passed clocks, SDC, constraints, exceptions, IR, routing and goals,
+and ended::
+
+    SIGNOFF PARTIAL rxtl (not signed off): 27 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+
+IR read 0.33% on VDD (2.32 mV) and 0.39% on VSS (2.70 mV) against 1.7%,
+and ``make ir-sum`` on its report and the partitions' gave 0.62% on VDD
+and 0.63% on VSS against 2.5%. Goals were judged for the first time at the
+top (both bench throughput figures at 128 bytes per cycle). Levels stays
+open: the flit check's run r8 and the bank's run r7 both end in FAIL on
+pending rows that nothing failed under any more. Run t6 had read setup
++9.6 ps at SS and hold +9.6 ps at FF before it was stopped.
 
 DRC of the top ran on run t5 alone (``--only drc,antenna``), over 520 of
 its 2,599 windows in 2.7 hours::

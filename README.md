@@ -49,10 +49,10 @@ at their loads but missed setup in the flow, so run r7 stays in the top.
 On the top of run t7 the sign-off command has passed lock, size, structure,
 equivalence, design, bench, gate simulation, coverage, mutants, RTL,
 placement, crossings, grid, macros, LVS, electrical, parasitics, slack
-(setup +12.8 ps at SS, hold +9.4 ps at FF), corners and power. Its clocks,
-SDC, constraints, exceptions, IR and routing checks had not ended when
-these figures were taken (they passed on run t5), and levels stays open
-while no partition passes a whole run. The top's DRC of run t5 found 284
+(setup +12.8 ps at SS, hold +9.4 ps at FF), corners, power, clocks, SDC,
+constraints, exceptions, IR (VDD 0.33%, VSS 0.39%), routing and goals (27
+groups), and the drop summed over the levels is 0.62% on VDD and 0.63% on
+VSS against 2.5%. Levels stays open while no partition passes a whole run. The top's DRC of run t5 found 284
 markers, all inside the flit check, and none of the grid's via-stack
 markers of run t2.
 Flat timing of run t7 meets setup (+6.6 ps at SS) and hold (+5.0 ps at
@@ -86,10 +86,10 @@ extraction unless it says sign-off. Run names refer to
 | | rxtl | flow: setup +13.7 ps at SS, hold +27.0 ps at SS and +10.1 ps at FF; sign-off: setup +12.8 ps at SS and hold +9.4 ps at FF, met at every corner in both modes (run t5 had missed setup by 0.25 ps behind hold cells) | t7 (616948b) | met |
 | Routing on M2 to M6, DRC clean | flit_check | overflow 55,507 tracks on 43,457 gcell edges, 7,691 router violations; sign-off: 9,525 markers (1,368 of them shorts), 434 DRC markers, 554 LVS shorts, in the walk tables' columns; no open net | r8 | open |
 | | queue_bank | overflow 20,703 tracks on 17,371 edges, router clean after the ECO stage; sign-off DRC, LVS and routing pass | r7 | met |
-| | rxtl | overflow 226 tracks, router clean; sign-off LVS of t7 passes, routing of t7 not ended (passed on t5); DRC of run t5: 284 markers, all inside the flit check, none in the grid | t7, t5 | open |
+| | rxtl | overflow 226 tracks, router clean; sign-off LVS and routing of t7 pass; DRC of run t5: 284 markers, all inside the flit check, none in the grid | t7, t5 | open |
 | Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,042 synthesized, 148,299 laid out | b03f2b1, r8 | estimate corrected, see the specification |
 | | queue_bank | 49,066 synthesized, 92,837 laid out | b03f2b1, r7 | |
-| | rxtl | 16,451 own synthesized, 33,878 laid out | t7 | |
+| | rxtl | 16,446 own synthesized, 33,878 laid out | t7 | |
 | Starting utilization 60% flit check, 62% banks | flit_check | 60.3% at the start, 76% routed | b03f2b1, r8 | met |
 | | queue_bank | 62.0% at the start, 71% routed | b03f2b1, r7 | met |
 | Outline 5:1, channels at most 12 um | rxtl | die 1,120.8 x 224.1 um (0.251 mm2), partitions 306.0 x 91.8 and 192.9 x 203.6 um, channels 9.9 to 10.3 um | ef6303f, outline unchanged at b03f2b1 | met |
@@ -104,7 +104,7 @@ extraction unless it says sign-off. Run names refer to
 | Mutants 26 of 30, control 14 of 20 | all | sign-off passes at the top (t7) and the bank (r7); flit check 25 of 30 and 20 of 20 (r8), three survivors that no input can reach; the bench catches three survivors of the top's and the bank's checks that it missed, and two more are equivalent | t7, r7, r8, 000cec7 | open at the flit check |
 | Netlist equal to the RTL | all | sign-off's equivalence and RTL checks pass at every level; the equivalence proof of the routed top (run t4) is conclusive now and proves it equal | t7, r8, r7, 8b015e1 | met |
 | No control output unknown after reset | all | passes at every level | 1410e15 | met |
-| Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | bank 0.29% and flit check 0.17% (their sign-off); top VDD 0.45% and VSS 0.43% (t5 sign-off); summed over the levels 0.74% (VDD) and 0.68% (VSS) | r7, t5 | met |
+| Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | bank 0.29% and flit check 0.17% (their sign-off); top VDD 0.33% and VSS 0.39% (t7 sign-off); summed over the levels 0.62% (VDD) and 0.63% (VSS) | r8, r7, t7 | met |
 | Flat timing across the levels | all | func setup +6.6 ps at SS, hold +8.8 ps at SS and +5.0 ps at FF; shift hold +13.1 ps at SS and +6.0 ps at FF; boundary paths +22.3 ps (setup) and +13.2 ps (hold at FF) | t7 | met |
 | Metal-only respin | all | hooks in the RTL (kept AO21 and tie cells, spare status bit) | | open |
 
