@@ -1696,6 +1696,15 @@ module rxtl_tb;
     end
   endtask
 
+  // Posted header credits used up, with the fabric holding posted writes
+  task automatic hold_posted_writes();
+    fab_hold[CLS_P] = 1'b1;
+    for (int i = 0; i < 72; i++)
+      send(mwr(4, 1'b0));
+    wait_fill(400);
+    wait_cycles(60);
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -2665,11 +2674,7 @@ module rxtl_tb;
 
     // A completion without RO that spans two flits is held by posted writes
     // for 150 cycles, and no cycle may count as RO held
-    fab_hold[CLS_P] = 1'b1;
-    for (int i = 0; i < 72; i++)
-      send(mwr(4, 1'b0));
-    wait_fill(400);
-    wait_cycles(60);
+    hold_posted_writes();
     completion = cpld(16, 64);
     completion.force_span = 1'b1;
     send(completion);
@@ -2683,11 +2688,7 @@ module rxtl_tb;
     drain("completion without RO held", 600);
 
     // Posted credits used up and held: later reads and completions wait behind the posted
-    fab_hold[CLS_P] = 1'b1;
-    for (int i = 0; i < 72; i++)
-      send(mwr(4, 1'b0));
-    wait_fill(400);
-    wait_cycles(60);
+    hold_posted_writes();
     t = mrd(1'b0);
     held.push_back(t);
     send(t);
