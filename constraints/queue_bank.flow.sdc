@@ -18,9 +18,21 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The kit ships only typical views of both macros, so they carry 10% more.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+# SRAM macros
+# The kit has typical views only (0.7 V, 25 C) of both macros. Their delays
+# are scaled as the kit's own registers scale: clock to QN of DFFHQNx1 is
+# 46.9 ps at TT, 68.9 ps at SS (x1.47) and 33.8 ps at FF (x0.72), more than
+# its gates (INVx2 x1.42 and x0.75). With the 5% OCV on top, late delays take
+# 1.47 x 1.05 and early ones 0.72 x 0.95. One pair serves every session,
+# because a flow session holds both corners: it is exact for setup at SS and
+# hold at FF, and pessimistic at the other corner. The setup checks scale as
+# the delays. The hold checks keep the typical figure, because the kit's
+# register needs no more hold at FF than at TT, and at SS the data slows too.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.68 $sram_cells
+set_timing_derate -cell_delay -late  1.55 $sram_cells
+set_timing_derate -cell_check -early 1.00 $sram_cells
+set_timing_derate -cell_check -late  1.55 $sram_cells
 
 # ----------------------------------------------------------------------------
 # Test mode

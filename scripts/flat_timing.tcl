@@ -164,13 +164,17 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# The top's SDC has no SRAM of its own. The partitions derate the macros'
-# typical views by 10%, so the flat run does the same.
+# The top's SDC has no SRAM of its own, so the macros take the bank's derates
+# here: the kit's register scaling from its typical views, 1.47 at SS and
+# 0.72 at FF, with 5% OCV (the bank's constraints give the derivation).
 set macro_cells [get_lib_cells -quiet [lmap macro $macros { string cat */ $macro }]]
-if {[llength $macro_cells] > 0} {
-  set_timing_derate -cell_delay -early 0.90 $macro_cells
-  set_timing_derate -cell_delay -late  1.10 $macro_cells
+if {[llength $macro_cells] == 0} {
+  give_up "no SRAM macro cell is loaded"
 }
+set_timing_derate -cell_delay -early 0.68 $macro_cells
+set_timing_derate -cell_delay -late  1.55 $macro_cells
+set_timing_derate -cell_check -early 1.00 $macro_cells
+set_timing_derate -cell_check -late  1.55 $macro_cells
 
 # ------------------------------------------------------------------------------
 # Slack

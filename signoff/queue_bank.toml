@@ -29,7 +29,7 @@ sdc       = ["constraints/queue_bank.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The kit ships typical views only, which the constraints derate by 10%,
+# The kit ships typical views only, which the constraints scale to SS and FF,
 # and no usable model of either macro, so the project's own models stand in.
 [[macro]]
 name      = "fakeram7_64x256"
