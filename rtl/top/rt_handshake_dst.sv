@@ -20,8 +20,9 @@ module rt_handshake_dst (
 
   // The acknowledge rises at the edge that captures the data, so the data has
   // settled for a whole period of the other clock before its synchronized
-  // acknowledge lets it be sampled there.
-  assign capture = req_sync & ~ack_q;
+  // acknowledge lets it be sampled there. Nothing is captured in reset, when
+  // the acknowledge is held low: a request waiting then is served after it.
+  assign capture = req_sync & ~ack_q & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin

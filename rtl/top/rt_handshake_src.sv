@@ -9,7 +9,8 @@ module rt_handshake_src (
   output logic req_out,
   output logic launch,
   output logic done,
-  output logic busy
+  output logic busy,
+  output logic acked
 );
 
   logic ack_sync;
@@ -46,5 +47,6 @@ module rt_handshake_src (
 
   assign req_out = req_q;
   assign busy    = pending_q | req_q;
+  assign acked   = ack_sync;
 
 endmodule

@@ -34,7 +34,10 @@ module rt_regfile
   // expected sequence number on clk
   output logic                seq_req,
   input  logic                seq_ack,
-  input  logic [SEQ_BITS-1:0] seq_async
+  input  logic [SEQ_BITS-1:0] seq_async,
+
+  // clk side in reset
+  input  logic                core_reset_async
 );
 
   localparam logic [15:0] STATUS_USED = 16'h807F;
@@ -69,12 +72,17 @@ module rt_regfile
   logic                snapshot_launch;
   logic                snapshot_done;
   logic                snapshot_busy;
+  logic                snapshot_acked;
+  logic                snapshot_acked_q;
+  logic                snapshot_copy;
+  logic                core_reset;
   logic                shadow_gclk;
   logic [31:0]         shadow_q [8];
 
   logic                unused_seq_launch;
   logic                seq_done;
   logic                unused_seq_busy;
+  logic                unused_seq_acked;
   logic [SEQ_BITS-1:0] seq_shadow_q;
 
   logic [31:0]         read_data;
@@ -146,6 +154,7 @@ module rt_regfile
       logic unused_launch;
       logic unused_done;
       logic unused_busy;
+      logic unused_acked;
 
       assign clear_start = write_now & (addr_q == ADDR_STATUS) & ahb_hwdata[i];
 
@@ -163,7 +172,8 @@ module rt_regfile
         .req_out (clear_req[i]),
         .launch  (unused_launch),
         .done    (unused_done),
-        .busy    (unused_busy)
+        .busy    (unused_busy),
+        .acked   (unused_acked)
       );
     end else begin : g_reserved
       logic unused_inputs;
@@ -196,28 +206,45 @@ module rt_regfile
     .req_out (snapshot_req),
     .launch  (snapshot_launch),
     .done    (snapshot_done),
-    .busy    (snapshot_busy)
+    .busy    (snapshot_busy),
+    .acked   (snapshot_acked)
   );
 
   // The clear choice is held with the request, so the core samples it stable.
+  // The reset leaves it alone, since the core may be taking it just then.
   always_ff @(posedge hclk) begin
-    if (reset) begin
-      snapshot_clear <= 1'b0;
-    end else if (snapshot_launch) begin
+    if (snapshot_launch) begin
       snapshot_clear <= ctrl_clear_q;
     end
   end
 
+  // The counter registers follow the core's reset, not this one. Each rising
+  // acknowledge is copied, also during and after a reset of this side alone,
+  // so a snapshot that the core has taken is never lost. The core's snapshot
+  // registers change only when it captures, a round trip away from any copy.
+  // While the core is in reset the copy reads zero.
+  rxtl_sync2 u_core_reset_sync (
+    .clk (hclk),
+    .d   (core_reset_async),
+    .q   (core_reset)
+  );
+
+  always_ff @(posedge hclk) begin
+    snapshot_acked_q <= snapshot_acked;
+  end
+
+  assign snapshot_copy = snapshot_acked & ~snapshot_acked_q;
+
   rxtl_clock_gate u_shadow_gate (
     .clk         (hclk),
-    .enable      (snapshot_done | reset),
+    .enable      (snapshot_copy | core_reset),
     .test_enable (test_enable),
     .gclk        (shadow_gclk)
   );
 
   always_ff @(posedge shadow_gclk) begin
     for (int i = 0; i < 8; i++) begin
-      shadow_q[i] <= reset ? 32'd0 : snapshot_async[i];
+      shadow_q[i] <= core_reset ? 32'd0 : snapshot_async[i];
     end
   end
 
@@ -233,7 +260,8 @@ module rt_regfile
     .req_out (seq_req),
     .launch  (unused_seq_launch),
     .done    (seq_done),
-    .busy    (unused_seq_busy)
+    .busy    (unused_seq_busy),
+    .acked   (unused_seq_acked)
   );
 
   always_ff @(posedge hclk) begin

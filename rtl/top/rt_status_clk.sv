@@ -6,6 +6,7 @@ module rt_status_clk
 (
   input  logic                clk,
   input  logic                rst_n,
+  output logic                core_reset,
 
   // counter snapshot
   input  logic                snapshot_req,
@@ -33,6 +34,8 @@ module rt_status_clk
     reset_q <= ~rst_n;
   end
 
+  assign core_reset = reset_q;
+
   // ---------------------------------------------------------------------------
   // Counter snapshot
   // ---------------------------------------------------------------------------
@@ -55,10 +58,10 @@ module rt_status_clk
     .capture (seq_capture)
   );
 
+  // Loaded only at a capture, never by the reset, so the register file's
+  // copy never samples it changing.
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      seq_hold <= '0;
-    end else if (seq_capture) begin
+    if (seq_capture) begin
       seq_hold <= expected_seq;
     end
   end

@@ -154,6 +154,7 @@ module rxtl
   logic                      seq_req;
   logic                      seq_ack;
   logic [SEQ_BITS-1:0]       seq_hold;
+  logic                      core_reset;
   logic [15:0]               clear_req;
   logic [15:0]               clear_ack;
   logic                      unused_top_scan;
@@ -503,6 +504,7 @@ module rxtl
   rt_status_clk u_status_clk (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .core_reset       (core_reset),
     .snapshot_req     (snapshot_req),
     .snapshot_ack     (snapshot_ack),
     .snapshot_capture (snapshot_capture),
@@ -526,30 +528,31 @@ module rxtl
   // Register file
   // ---------------------------------------------------------------------------
   rt_regfile u_regfile (
-    .hclk           (hclk),
-    .hresetn        (hresetn),
-    .test_enable    (test_enable),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hready),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
-    .ahb_hrdata     (ahb_hrdata),
-    .ahb_irq        (ahb_irq),
-    .status_async   (status_flags),
-    .clear_req      (clear_req),
-    .clear_ack      (clear_ack),
-    .snapshot_req   (snapshot_req),
-    .snapshot_ack   (snapshot_ack),
-    .snapshot_clear (snapshot_clear),
-    .snapshot_async (snapshot_all),
-    .seq_req        (seq_req),
-    .seq_ack        (seq_ack),
-    .seq_async      (seq_hold)
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .test_enable      (test_enable),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_irq          (ahb_irq),
+    .status_async     (status_flags),
+    .clear_req        (clear_req),
+    .clear_ack        (clear_ack),
+    .snapshot_req     (snapshot_req),
+    .snapshot_ack     (snapshot_ack),
+    .snapshot_clear   (snapshot_clear),
+    .snapshot_async   (snapshot_all),
+    .seq_req          (seq_req),
+    .seq_ack          (seq_ack),
+    .seq_async        (seq_hold),
+    .core_reset_async (core_reset)
   );
 
   // ---------------------------------------------------------------------------
