@@ -150,8 +150,10 @@ set_false_path -hold -from $spare_flag -to $first_stages
 
 # Held data crosses beside a handshake: the counter snapshot and the expected
 # sequence number into the hclk shadow registers, and the clear-on-snapshot
-# choice into the clk counters. Each word stays stable until the handshake's
-# synchronizer lets it be sampled, so it gets the same bound and no hold check.
+# choice into the clk counters. Each word is loaded only at the edge at which
+# its own handshake captures it, never by either reset, and stays stable until
+# the handshake's synchronizer lets it be sampled, so it gets the same bound
+# and no hold check.
 set hclk_shadows [get_pins {*shadow_q*/D}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $hclk_shadows
 set_false_path -hold -from [get_clocks clk] -to $hclk_shadows

@@ -129,6 +129,11 @@ reason    = "four-phase handshake request and acknowledge between clk and hclk (
 
 [[crossing]]
 scheme    = "synchroniser"
+from      = ["u_status_clk.reset_q"]
+reason    = "reset level of the clk side, synchronized into hclk, where it clears the counter registers' copy while the clk side is in reset"
+
+[[crossing]]
+scheme    = "synchroniser"
 from      = ["u_flit_check/status_flags*"]
 reason    = "sticky status flags on clk, each synchronized into hclk for the STATUS register"
 
@@ -140,4 +145,4 @@ reason    = "scan inputs are held still in functional use, where scan_en is 0 an
 [[crossing]]
 scheme    = "qualified"
 from      = ["u_check_counters.snapshot*", "u_issue_counters.snapshot*", "u_status_clk.seq_hold*", "u_regfile.snapshot_clear*"]
-reason    = "counter snapshots, the expected sequence number and the clear-on-snapshot choice, held through a handshake and sampled once its synchronized request or acknowledge arrives"
+reason    = "counter snapshots, the expected sequence number and the clear-on-snapshot choice, loaded only at the edge at which their own handshake captures them (never by either reset), held until the next request, and sampled once its synchronized request or acknowledge arrives"
