@@ -337,7 +337,7 @@ One start per cycle holds because a bank and class needs a refresh only for
 its third pop in flight. Stored TLPs go round the four banks, so a stream of
 one class pops each bank every fourth start and its pops n and n+2 are eight
 starts apart, more than the 5 cycles of the refresh. Only a class whose TLPs
-all sit in one bank while the other classes wait is held to 2 starts in 5
+all sit in one bank while the other classes wait is held to 2 starts in 6
 cycles.
 
 After placement at SS (estimated wires, ideal clock) the worst path of the

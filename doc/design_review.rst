@@ -291,8 +291,8 @@ covers it. A test marked planned has not run yet.
      - Three stages: each bank's summary is compared with copies of the
        class counts beside the bank, two next-TLP records per class are
        registered at the centre, and the decision runs over three records.
-       Pop to the next eligible header of a bank and class is 5 cycles (at
-       most 7).
+       After a pop at t the successor is popped at t+1 at the earliest and
+       the entry after it at t+6, eligible from t+5 (at most 7).
      - Issue pipeline model with the added stage, the workload run (128 bytes
        per cycle out) and placement of the top.
    * - R33

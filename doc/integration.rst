@@ -130,7 +130,8 @@ Scan
 Scan uses ``scan_en``, ``test_mode`` and the chains of ``scan_in`` and
 ``scan_out``, mapped as the interface lists. Both clocks shift at the shift
 period of the specification with ``scan_en`` and ``test_mode`` high. No chain
-mixes clocks. The longest chain holds about 540 flops (planned).
+mixes clocks. The longest chains are the banks', 1,515 or 1,516 flops each, and
+the flit check's hold 713 or 714 (placed netlists of the run in the README).
 
 Timing and IR drop across the levels
 ====================================

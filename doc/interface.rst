@@ -84,7 +84,7 @@ Port                     Dir  Width  Meaning
 ``fab_tlp_hdr``          out  192    stored header
 ``fab_tlp_class``        out  2      0 P, 1 NP, 2 Cpl, with ``fab_tlp_hdr_valid``
 ``fab_tlp_data_valid``   out  1      a data line is on ``fab_tlp_data``
-``fab_tlp_data``         out  1024   data line, DW m at bits [32m+31 : 32m]
+``fab_tlp_data``         out  1024   data line, payload byte j of the line in bits [8j+7 : 8j]
 ``fab_tlp_data_last``    out  1      the line is the last of its TLP
 ``fab_crd_hdr``          in   3      bit c returns one header credit of class c
 ``fab_crd_data``         in   3      bit c returns one line credit (128 bytes) of class c
@@ -220,7 +220,9 @@ Offset      Name                Access   Reset         Content
 
 The counters are 32 bits, count on ``clk`` and wrap. A counter register shows
 the value captured by the last snapshot, and a snapshot captures every counter
-in the same ``clk`` cycle. With COUNT_CLEAR_ON_SNAPSHOT set, every counter
+in the same ``clk`` cycle. The counter registers read 0 from at most 4 ``hclk``
+cycles after the ``clk`` side enters reset until the first snapshot after it,
+and ``hresetn`` alone leaves them unchanged. With COUNT_CLEAR_ON_SNAPSHOT set, every counter
 restarts from 0 in the capture cycle. Discard pops are not counted in
 CNT_TLP_*.
 
@@ -231,7 +233,9 @@ right after a W1C may still show the bit for up to 8 ``hclk`` cycles.
 
 SEQ holds a copy of E taken on ``clk`` and carried to ``hclk`` as one value, so
 a read never shows a mix of two values. It may lag E by a few ``hclk`` cycles
-and follows E within 8 ``hclk`` cycles after ``hresetn`` (planned).
+and follows E within 8 ``hclk`` cycles after ``hresetn``. While ``rst_n`` is
+asserted SEQ keeps its last value, and it follows E within 8 ``hclk`` cycles
+after E4.
 
 Resets at the ports
 ===================
@@ -271,8 +275,12 @@ Event and capture in one cycle with COUNT_CLEAR_ON_SNAPSHOT     the snapshot hol
 CTRL written while a snapshot is pending                        order free, the capture uses the old or the new bit
 Counter register read while a snapshot is pending               order free per register, old or new snapshot value
 STATUS read in the cycle in which a flag reaches ``hclk``       order free, the next read shows the flag
-SNAPSHOT written while ``rst_n`` is asserted                    bit 1 stays 1, the capture is taken after E4
-Other AHB access while ``rst_n`` is asserted                     taken, ``clk``-side fields read their reset values, W1C has no effect
+SNAPSHOT written while the ``clk`` side is in reset             bit 1 stays 1, the capture is taken after E4. The ``clk`` side is in
+                                                                reset from the fourth ``clk`` edge that samples ``rst_n`` low until E4,
+                                                                and a request written earlier may complete before the reset
+Other AHB access while ``rst_n`` is asserted                    taken, STATUS and the counter registers read their reset values once
+                                                                the reset has reached ``hclk``, SEQ keeps its last value, W1C has no
+                                                                effect
 AHB transfer in the first cycle after ``hresetn`` rises         taken and completed
 Beat while ``rst_n`` is asserted or before E4                   ignored
 Framing error followed by a beat 0 in the next cycle            the partial flit is dropped and counted, the beat 0 starts a new flit

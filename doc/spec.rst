@@ -32,8 +32,8 @@ The cell counts are those of the first synthesis with registers kept; the
 plan's estimates were 30,000, 65,000 and 50,000. The flit check came out 46%
 over its estimate and stays below what sign-off runs in one level, so the line
 width stays at 128 bytes. The sizing parameter ``LINE_BYTES`` sets the bank line width
-and the fabric data width. It accepts 64 to 128 and is built at 128, which the
-output throughput needs. A line is 128 bytes (32 DW).
+and the fabric data width. The RTL supports 128 only, which the output
+throughput needs. A line is 128 bytes (32 DW).
 
 The RTL is frozen at commit b03f2b1. At that commit the starting
 utilizations (flit check 60.3%, banks 62.0%) give partitions of 306.0 x
@@ -284,7 +284,8 @@ Bits       Field
 9:0        Length in DW (0 means 1024)
 =========  ======================================================
 
-The base header has 3 + Type[5] DW. The header has H = base + OHC DW. A TLP
+The base header has 3 + Type[5] DW. The header has H = base + OHC DW. The OHC
+DWs follow the base header in the order OHC-A, OHC-B, OHC-C, OHC-E. A TLP
 has a payload of Length DW when Type[6] = 1, and its total size is H plus the
 payload plus TS. In requests, DW1 holds the Requester ID in [31:16], EP in [15]
 and the Tag in [13:0]. In completions, DW1 is laid out the same way and DW2
@@ -323,7 +324,8 @@ over 128 DW (the maximum payload is 512 bytes, 4 lines), when TS is not 0
 than 4 DW. Its DWs are skipped. It is dropped at the splitter without a bank or
 stamp, sets MALFORMED, and its credits count as received and freed at once.
 Orthogonal header content that the port does not store (OHC-C, OHC-E) never
-makes a TLP malformed.
+makes a TLP malformed. A malformed TLP sets MALFORMED only, also when the NULL
+bit ends it.
 
 Stored header
 -------------
@@ -345,7 +347,9 @@ OHC-C and OHC-E are dropped after flow-control accounting. Every format that
 the port stores fits, as the derivations show.
 
 Payload DW k of a TLP goes to line k div 32, at DW position k mod 32, and DW
-position m of a line sits at bits [32m+31 : 32m]. A data TLP occupies
+position m of a line sits at bits [32m+31 : 32m], with the payload bytes in
+the order of ``mac_data``: payload byte 4m+i of a line is in bits
+[32m+8i+7 : 32m+8i], so a payload DW is not in the header's DW format. A data TLP occupies
 ceil(Length/32) lines, and a TLP without data occupies none.
 
 Completions
@@ -652,8 +656,8 @@ The fixed latencies are listed below, counted in ``clk`` cycles.
      - 12 edges after the flit check's beat register, at every bank; it
        covers the write skid's worst wait of 6 cycles
    * - Pop register to the next header of that bank and class being eligible
-     - 1 for the successor, and the entry after it from edge t+5, against the
-       7 that the requirement allows
+     - The successor is popped at t+1 at the earliest, and the entry after it
+       at t+6 (eligible from t+5), against the 7 that the requirement allows
    * - Pop register to the header on ``fab_tlp_``
      - 5
 

@@ -95,9 +95,9 @@ extraction unless it says sign-off. Run names refer to
 | Outline 5:1, channels at most 12 um | rxtl | die 1,120.8 x 224.1 um (0.251 mm2), partitions 306.0 x 91.8 and 192.9 x 203.6 um, channels 9.9 to 10.3 um | ef6303f, outline unchanged at b03f2b1 | met |
 | SLVT at most 32% of cells | all | flit check 19.0% of 148,299, bank 19.6% of 92,837, top 8.9% of 33,878 laid-out cells | r8, r7, t7 | met |
 | Spares 2 to 3% of cell area, 25 um reach | partitions | placed: flit check 2.42%, bank 2.42%; reach at most 6.5 and 8.0 um of every site | r7 | met at placement |
-| Scan chains 32 / 12 per bank / 8 + 1 | all | 89 chains; 32 x 713-714 flops in the flit check | r3 | met |
+| Scan chains 32 / 12 per bank / 8 + 1 | all | 89 chains; 32 x 713-714 flops in the flit check, 12 x 1,515-1,516 per bank | r9 | met |
 | Ack/Nak within 8 cycles of beat 0 | flit_check + rxtl | 6 cycles | bench | met in the bench |
-| Pop to next header eligible within 7 cycles | rxtl | 5 cycles | 0d18614, issue model | met |
+| Pop to next header eligible within 7 cycles | rxtl | successor popped at t+1, the entry after it at t+6 (eligible from t+5) | 0d18614, issue model | met |
 | Testbench runs | rxtl | 10 of 10 pass | 000cec7 | met |
 | Input 128 and output 128 bytes per cycle | rxtl | in 128.00 over the beat cycles (122.13 over all cycles at the link rate); out 128.00 on the 256/512 mix and on 128-byte posted writes | aa7860c | met in the bench |
 | Coverage 90% lines and branches | all | 100% lines and branches at every level | aa7860c | met, in CI |
