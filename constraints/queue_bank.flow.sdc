@@ -49,6 +49,16 @@ if {[info exists test_case]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The layout holds slews to 200 ps, well inside the kit's 320 ps, because
+# the extracted routes load the drivers more than the global routes. On the
+# routes of run r9, 536 pins were over 200 ps at SS, 20 of them over the
+# kit's limit (a regfile address pin at 576 ps), and the output chain's
+# inputs crossed the bank through weak stages (a BUFx3 drove 44 fF to a
+# 449 ps edge) and missed setup by 21 ps. Sign-off holds the kit's limit.
+if {![info exists test_case]} {
+  set_max_transition 200 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
