@@ -9,8 +9,9 @@ module rt_handshake_dst (
   output logic capture
 );
 
-  logic req_sync;
-  logic ack_q;
+  logic       req_sync;
+  logic       ack_q;
+  logic [1:0] ack_hold_q;
 
   rxtl_sync2 u_req_sync (
     .clk (clk),
@@ -24,9 +25,18 @@ module rt_handshake_dst (
   // the acknowledge is held low: a request waiting then is served after it.
   assign capture = req_sync & ~ack_q & ~reset;
 
+  // The acknowledge stays high for at least four cycles, longer than a
+  // period of the other clock, so that side sees every capture, also one
+  // whose request a reset there has already withdrawn.
   always_ff @(posedge clk) begin
     if (reset) begin
-      ack_q <= 1'b0;
+      ack_q      <= 1'b0;
+      ack_hold_q <= '0;
+    end else if (capture) begin
+      ack_q      <= 1'b1;
+      ack_hold_q <= 2'd3;
+    end else if (ack_hold_q != 2'd0) begin
+      ack_hold_q <= ack_hold_q - 2'd1;
     end else begin
       ack_q <= req_sync;
     end
