@@ -89,7 +89,8 @@
       "+test=credits",
       "+test=ahb",
       "+test=reset",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=counters"
     ]
   },
   "spec": null,

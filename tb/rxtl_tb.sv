@@ -469,6 +469,77 @@ module rxtl_tb;
   end
 
   // ==========================================================================
+  // Register file crossings: held words change only with their handshake
+  // ==========================================================================
+
+  // Each edge compares the values sampled at this edge and the one before, so
+  // a change seen now was made at the previous edge, with the capture and
+  // launch sampled there. Nothing is checked at the first edge, and a change
+  // from X at power-up is not a change.
+  wire [255:0] held_snapshots = {dut.u_issue_counters.snapshot[3], dut.u_issue_counters.snapshot[2],
+                                 dut.u_issue_counters.snapshot[1], dut.u_issue_counters.snapshot[0],
+                                 dut.u_check_counters.snapshot[3], dut.u_check_counters.snapshot[2],
+                                 dut.u_check_counters.snapshot[1], dut.u_check_counters.snapshot[0]};
+
+  bit           clk_checks_armed  = 1'b0;
+  logic [255:0] snapshots_before;
+  logic         snapshot_capture_before;
+  logic [9:0]   seq_hold_before;
+  logic         seq_capture_before;
+  bit           snapshot_capture_in_reset = 1'b0;
+  bit           seq_capture_in_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (clk_checks_armed) begin
+      if (!$isunknown(snapshots_before) && held_snapshots !== snapshots_before && snapshot_capture_before !== 1'b1)
+        fail($sformatf("counter snapshot changed at a clk edge without a capture, %h to %h",
+                       snapshots_before, held_snapshots));
+      if (!$isunknown(seq_hold_before) && dut.u_status_clk.seq_hold !== seq_hold_before
+          && seq_capture_before !== 1'b1)
+        fail($sformatf("seq_hold changed at a clk edge without a capture, %0d to %0d",
+                       seq_hold_before, dut.u_status_clk.seq_hold));
+    end
+
+    // Once for each stretch of captures in reset
+    if (dut.u_status_clk.reset_q === 1'b1 && dut.u_status_clk.u_snapshot.capture === 1'b1) begin
+      if (!snapshot_capture_in_reset)
+        fail("snapshot capture while the clk side is in reset");
+      snapshot_capture_in_reset = 1'b1;
+    end
+    else begin
+      snapshot_capture_in_reset = 1'b0;
+    end
+    if (dut.u_status_clk.reset_q === 1'b1 && dut.u_status_clk.u_seq.capture === 1'b1) begin
+      if (!seq_capture_in_reset)
+        fail("SEQ capture while the clk side is in reset");
+      seq_capture_in_reset = 1'b1;
+    end
+    else begin
+      seq_capture_in_reset = 1'b0;
+    end
+
+    snapshots_before = held_snapshots;
+    snapshot_capture_before = dut.u_status_clk.u_snapshot.capture;
+    seq_hold_before = dut.u_status_clk.seq_hold;
+    seq_capture_before = dut.u_status_clk.u_seq.capture;
+    clk_checks_armed = 1'b1;
+  end
+
+  bit   hclk_checks_armed = 1'b0;
+  logic snapshot_clear_before;
+  logic snapshot_launch_before;
+
+  always @(posedge hclk) begin
+    if (hclk_checks_armed && !$isunknown(snapshot_clear_before)
+        && dut.u_regfile.snapshot_clear !== snapshot_clear_before && snapshot_launch_before !== 1'b1)
+      fail($sformatf("snapshot_clear changed at an hclk edge without a launch, %b to %b",
+                     snapshot_clear_before, dut.u_regfile.snapshot_clear));
+    snapshot_clear_before = dut.u_regfile.snapshot_clear;
+    snapshot_launch_before = dut.u_regfile.snapshot_launch;
+    hclk_checks_armed = 1'b1;
+  end
+
+  // ==========================================================================
   // MAC driver and receiver model
   // ==========================================================================
 
@@ -3145,6 +3216,212 @@ module rxtl_tb;
   endtask
 
   // ==========================================================================
+  // Test: counter registers and SEQ across a reset of one domain
+  // ==========================================================================
+
+  function automatic string counter_name(int index);
+    string names[8];
+    names = '{"CORRECTED", "CRC_FAIL", "NAK", "ACCEPTED", "RO_HELD", "TLP_P", "TLP_NP", "TLP_CPL"};
+    return names[index];
+  endfunction
+
+  // Counts since the last clearing snapshot, as a new snapshot must show them
+  function automatic void bench_counts(output logic [31:0] counts[8]);
+    for (int i = 0; i < 8; i++)
+      counts[i] = 32'(expected_counter(i) - counter_base[i]);
+  endfunction
+
+  task automatic read_counters(output logic [31:0] values[8]);
+    for (int i = 0; i < 8; i++)
+      ahb_read(REG_CNT_BASE + 12'(4 * i), values[i]);
+  endtask
+
+  // RO_HELD is left out once an RO completion was sent
+  function automatic bit counters_match(logic [31:0] values[8], logic [31:0] expected[8]);
+    for (int i = 0; i < 8; i++) begin
+      if ($isunknown(values[i]))
+        return 1'b0;
+      if (!(i == CNT_RO_HELD && ro_sent) && values[i] != expected[i])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void expect_counters(string when, logic [31:0] values[8], logic [31:0] expected[8]);
+    for (int i = 0; i < 8; i++) begin
+      if ($isunknown(values[i]) || (!(i == CNT_RO_HELD && ro_sent) && values[i] != expected[i]))
+        fail($sformatf("%s: CNT_%s reads %0d, expected %0d", when, counter_name(i), values[i], expected[i]));
+    end
+  endfunction
+
+  function automatic void zero_counts(output logic [31:0] counts[8]);
+    for (int i = 0; i < 8; i++)
+      counts[i] = 32'd0;
+  endfunction
+
+  // Clean payload flits only, so CNT_ACCEPTED grows by exactly the count
+  task automatic accept_flits(int count);
+    int accepted;
+    accepted = receiver.count_accepted;
+    for (int i = 0; i < count; i++)
+      send_payload();
+    drain("payload flits", 4 * count + 400);
+    if (receiver.count_accepted != accepted + count)
+      fail($sformatf("bench accepted %0d of %0d payload flits", receiver.count_accepted - accepted, count));
+    hclk_wait(12);
+  endtask
+
+  // Snapshot compared with the bench's counts, which it then clears if CTRL
+  // asked for it
+  task automatic checked_snapshot(string when, bit clearing, output logic [31:0] values[8]);
+    logic [31:0] counts[8];
+    bit          pending_seen;
+    bench_counts(counts);
+    snapshot(values, pending_seen);
+    expect_counters(when, values, counts);
+    if (clearing)
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = expected_counter(i);
+  endtask
+
+  // Called with rst_n just asserted, which the caller releases afterwards. The
+  // reads wait 4 clk edges for the core to enter reset and 8 hclk cycles more,
+  // so rst_n stays low well past its minimum length.
+  task automatic reads_in_clk_reset(string when, int seq_kept);
+    logic [31:0] values[8];
+    logic [31:0] zeros[8];
+    zero_counts(zeros);
+    repeat (4) @(posedge clk);
+    hclk_wait(8);
+    ahb_expect(REG_SEQ, 32'(seq_kept), 32'hFFFF_FFFF, $sformatf("SEQ with rst_n low, %s", when));
+    read_counters(values);
+    expect_counters($sformatf("with rst_n low, %s", when), values, zeros);
+  endtask
+
+  // After E4 with no traffic: SEQ shows E within 8 hclk cycles, and every
+  // counter register reads 0 until a snapshot is taken
+  task automatic reads_after_clk_reset(string when);
+    logic [31:0] values[8];
+    logic [31:0] zeros[8];
+    zero_counts(zeros);
+    wait_released();
+    // A read started after 5 hclk cycles samples its data at the 8th edge
+    hclk_wait(5);
+    ahb_expect(REG_SEQ, 32'(receiver.expected), 32'hFFFF_FFFF, $sformatf("SEQ 8 hclk cycles after E4, %s", when));
+    read_counters(values);
+    expect_counters($sformatf("after rst_n, %s", when), values, zeros);
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] values[8];
+    logic [31:0] kept[8];
+    logic [31:0] counts[8];
+    logic [31:0] shown[8];
+    int          seq_kept;
+    watchdog_cycles = 40000;
+    start_run();
+
+    // rst_n alone clears the counter registers, and SEQ keeps its value
+    accept_flits(154);
+    checked_snapshot("154 flits before rst_n", 1'b0, values);
+    seq_kept = receiver.expected;
+    ahb_expect(REG_SEQ, 32'(seq_kept), 32'hFFFF_FFFF, "SEQ before rst_n");
+    clk_reset_assert();
+    reads_in_clk_reset("after 154 flits", seq_kept);
+    clk_reset_release();
+    reads_after_clk_reset("after 154 flits");
+    check_counters("first snapshot after rst_n", 1'b0);
+
+    // Minimum length, read after release only
+    accept_flits(61);
+    checked_snapshot("61 flits before a minimum rst_n", 1'b0, values);
+    clk_reset(16);
+    reads_after_clk_reset("minimum rst_n after 61 flits");
+
+    // hresetn alone keeps the counter registers
+    accept_flits(93);
+    small_traffic();
+    checked_snapshot("snapshot before hresetn", 1'b0, kept);
+    hclk_reset(4, 1'b0);
+    @(posedge hclk);
+    read_counters(values);
+    expect_counters("after hresetn alone", values, kept);
+    ahb_expect(REG_SNAPSHOT, 32'h0, 32'hFFFF_FFFF, "SNAPSHOT after hresetn alone");
+    check_counters("snapshot after hresetn alone", 1'b0);
+
+    // With COUNT_CLEAR_ON_SNAPSHOT, hresetn keeps the cleared snapshot and
+    // CTRL returns to 0, so the next snapshot holds only the counts after it
+    ahb_write(REG_CTRL, 32'h1);
+    accept_flits(37);
+    small_traffic();
+    checked_snapshot("clearing snapshot before hresetn", 1'b1, kept);
+    hclk_reset(4, 1'b0);
+    @(posedge hclk);
+    read_counters(values);
+    expect_counters("clearing snapshot after hresetn alone", values, kept);
+    ahb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after hresetn alone");
+    accept_flits(22);
+    checked_snapshot("snapshot of 22 flits after a clearing snapshot and hresetn", 1'b0, values);
+
+    // Clearing snapshot cut by hresetn in the next hclk cycle. The request may
+    // be lost, leaving the old snapshot and the counts, or taken with its
+    // clear. A capture without the clear leaves the counts wrong.
+    ahb_write(REG_CTRL, 32'h1);
+    small_traffic();
+    read_counters(kept);
+    bench_counts(counts);
+    if (counters_match(kept, counts))
+      fail("bench: no traffic since the last snapshot");
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    hclk_reset(4, 1'b0);
+    hclk_wait(12);
+    read_counters(shown);
+    if (counters_match(shown, counts)) begin
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = expected_counter(i);
+    end
+    else if (!counters_match(shown, kept)) begin
+      fail("clearing snapshot cut by hresetn: registers hold neither the new counts nor the old snapshot");
+      expect_counters("clearing snapshot cut by hresetn, new counts", shown, counts);
+    end
+    check_counters("snapshot after a clearing snapshot cut by hresetn", 1'b0);
+    small_traffic();
+    check_counters("snapshot after traffic that followed a clearing snapshot cut by hresetn", 1'b0);
+
+    // rst_n alone in each clk cycle of the SEQ round trip, with E moved on
+    for (int offset = 0; offset < 16; offset++) begin
+      small_traffic();
+      checked_snapshot($sformatf("snapshot before rst_n at SEQ offset %0d", offset), 1'b0, values);
+      seq_kept = receiver.expected;
+      ahb_expect(REG_SEQ, 32'(seq_kept), 32'hFFFF_FFFF, $sformatf("SEQ before rst_n at offset %0d", offset));
+      @(posedge dut.u_regfile.seq_req);
+      repeat (offset) @(posedge clk);
+      clk_reset_assert();
+      reads_in_clk_reset($sformatf("SEQ round trip cut at offset %0d", offset), seq_kept);
+      clk_reset_release();
+      reads_after_clk_reset($sformatf("SEQ round trip cut at offset %0d", offset));
+    end
+    small_traffic();
+    check_counters("after the SEQ round trips cut by rst_n", 1'b0);
+
+    // rst_n alone while a snapshot request is pending. Whether it is taken
+    // before the reset, lost, or taken after E4, the registers read 0 after
+    // the release.
+    ahb_write(REG_CTRL, 32'h0);
+    for (int offset = 0; offset < 8; offset++) begin
+      small_traffic();
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      repeat (offset) @(posedge clk);
+      clk_reset(16);
+      reads_after_clk_reset($sformatf("snapshot cut by rst_n at %0d", offset));
+      hclk_wait(12);
+      ahb_expect(REG_SNAPSHOT, 32'h0, 32'hFFFF_FFFF, $sformatf("SNAPSHOT after a request cut by rst_n at %0d", offset));
+      small_traffic();
+      check_counters($sformatf("after a snapshot cut by rst_n at %0d", offset), 1'b0);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3169,6 +3446,7 @@ module rxtl_tb;
       "ahb":         test_ahb();
       "reset":       test_reset();
       "reset_sweep": test_reset_sweep();
+      "counters":    test_counters();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d flits, Ack/Nak latency %0d, TLPs issued P %0d NP %0d Cpl %0d, %0d eligible checks",
