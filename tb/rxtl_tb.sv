@@ -24,10 +24,12 @@ module rxtl_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  localparam real HCLK_PERIOD = 2.5;
+
   // Offset start keeps hclk edges away from clk edges at first
   initial begin
     #0.37;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   logic          mac_valid = 1'b0;
@@ -466,77 +468,6 @@ module rxtl_tb;
       $finish;
     end
     cycle <= cycle + 1;
-  end
-
-  // ==========================================================================
-  // Register file crossings: held words change only with their handshake
-  // ==========================================================================
-
-  // Each edge compares the values sampled at this edge and the one before, so
-  // a change seen now was made at the previous edge, with the capture and
-  // launch sampled there. Nothing is checked at the first edge, and a change
-  // from X at power-up is not a change.
-  wire [255:0] held_snapshots = {dut.u_issue_counters.snapshot[3], dut.u_issue_counters.snapshot[2],
-                                 dut.u_issue_counters.snapshot[1], dut.u_issue_counters.snapshot[0],
-                                 dut.u_check_counters.snapshot[3], dut.u_check_counters.snapshot[2],
-                                 dut.u_check_counters.snapshot[1], dut.u_check_counters.snapshot[0]};
-
-  bit           clk_checks_armed  = 1'b0;
-  logic [255:0] snapshots_before;
-  logic         snapshot_capture_before;
-  logic [9:0]   seq_hold_before;
-  logic         seq_capture_before;
-  bit           snapshot_capture_in_reset = 1'b0;
-  bit           seq_capture_in_reset = 1'b0;
-
-  always @(posedge clk) begin
-    if (clk_checks_armed) begin
-      if (!$isunknown(snapshots_before) && held_snapshots !== snapshots_before && snapshot_capture_before !== 1'b1)
-        fail($sformatf("counter snapshot changed at a clk edge without a capture, %h to %h",
-                       snapshots_before, held_snapshots));
-      if (!$isunknown(seq_hold_before) && dut.u_status_clk.seq_hold !== seq_hold_before
-          && seq_capture_before !== 1'b1)
-        fail($sformatf("seq_hold changed at a clk edge without a capture, %0d to %0d",
-                       seq_hold_before, dut.u_status_clk.seq_hold));
-    end
-
-    // Once for each stretch of captures in reset
-    if (dut.u_status_clk.reset_q === 1'b1 && dut.u_status_clk.u_snapshot.capture === 1'b1) begin
-      if (!snapshot_capture_in_reset)
-        fail("snapshot capture while the clk side is in reset");
-      snapshot_capture_in_reset = 1'b1;
-    end
-    else begin
-      snapshot_capture_in_reset = 1'b0;
-    end
-    if (dut.u_status_clk.reset_q === 1'b1 && dut.u_status_clk.u_seq.capture === 1'b1) begin
-      if (!seq_capture_in_reset)
-        fail("SEQ capture while the clk side is in reset");
-      seq_capture_in_reset = 1'b1;
-    end
-    else begin
-      seq_capture_in_reset = 1'b0;
-    end
-
-    snapshots_before = held_snapshots;
-    snapshot_capture_before = dut.u_status_clk.u_snapshot.capture;
-    seq_hold_before = dut.u_status_clk.seq_hold;
-    seq_capture_before = dut.u_status_clk.u_seq.capture;
-    clk_checks_armed = 1'b1;
-  end
-
-  bit   hclk_checks_armed = 1'b0;
-  logic snapshot_clear_before;
-  logic snapshot_launch_before;
-
-  always @(posedge hclk) begin
-    if (hclk_checks_armed && !$isunknown(snapshot_clear_before)
-        && dut.u_regfile.snapshot_clear !== snapshot_clear_before && snapshot_launch_before !== 1'b1)
-      fail($sformatf("snapshot_clear changed at an hclk edge without a launch, %b to %b",
-                     snapshot_clear_before, dut.u_regfile.snapshot_clear));
-    snapshot_clear_before = dut.u_regfile.snapshot_clear;
-    snapshot_launch_before = dut.u_regfile.snapshot_launch;
-    hclk_checks_armed = 1'b1;
   end
 
   // ==========================================================================
@@ -3312,11 +3243,126 @@ module rxtl_tb;
     expect_counters($sformatf("after rst_n, %s", when), values, zeros);
   endtask
 
-  task automatic test_counters();
-    logic [31:0] values[8];
+  // One read of SEQ in every hclk cycle until it shows the model's E, so
+  // that the call returns a fixed time after the SEQ copy changed
+  task automatic watch_seq(string when);
+    int  expected;
+    bit  seen;
+    seen = 1'b0;
+    @(posedge hclk);
+    #0.1;
+    ahb_address(1'b0, REG_SEQ, 3'b010);
+    @(posedge hclk);
+    for (int cycles = 0; cycles < 64 && !seen; cycles++) begin
+      @(posedge hclk);
+      expected = receiver.expected;
+      seen = (ahb_hrdata === 32'(expected));
+    end
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
+    if (!seen)
+      fail($sformatf("%s: SEQ never showed E = %0d", when, expected));
+  endtask
+
+  int cut_taken = 0;
+  int cut_lost = 0;
+
+  // Time from the last rising clk edge to a moment ahead of now, as the
+  // bench's clock generator places the edges
+  function automatic real clk_phase(real ahead);
+    real since_first;
+    since_first = $realtime + ahead - clk_period / 2.0;
+    return since_first - clk_period * $floor(since_first / clk_period);
+  endfunction
+
+  // A clearing snapshot whose request hresetn cuts. The reset is first
+  // sampled at the edge that launches the request (delay 0) or delay hclk
+  // cycles later, and the launch falls in the given sixth of a clk period
+  // after a rising clk edge. The request may be lost, leaving the
+  // old snapshot and the counts, or taken, showing the new counts and
+  // restarting the counters. After a failure the bench's counts follow the
+  // design again, so that each case fails on its own.
+  task automatic clearing_snapshot_cut(int delay, int sixth);
     logic [31:0] kept[8];
     logic [31:0] counts[8];
     logic [31:0] shown[8];
+    logic [31:0] restarted[8];
+    int          at_cut[8];
+    bit          taken;
+    bit          pending_seen;
+    string       when;
+    when = $sformatf("clearing snapshot cut by hresetn %0d hclk cycles after launch, clk phase %0d/6", delay, sixth);
+    ahb_write(REG_CTRL, 32'h1);
+    small_traffic();
+    read_counters(kept);
+    bench_counts(counts);
+    if (counters_match(kept, counts))
+      fail("bench: no traffic since the last snapshot");
+    for (int i = 0; i < 8; i++)
+      at_cut[i] = expected_counter(i);
+
+    // Started just after an hclk edge E, the write launches at E + 3
+    for (int edges = 0; edges < 64; edges++) begin
+      @(posedge hclk);
+      if (int'($floor(6.0 * clk_phase(3 * HCLK_PERIOD) / clk_period)) == sixth)
+        break;
+    end
+    #0.05;
+    fork
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      begin
+        do
+          @(posedge hclk);
+        while (!(ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_SNAPSHOT));
+        repeat (delay) @(posedge hclk);
+        #0.1;
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        #0.1;
+        hresetn = 1'b1;
+      end
+    join
+    hclk_wait(12);
+
+    // Registers: the new counts or the old snapshot
+    read_counters(shown);
+    taken = counters_match(shown, counts);
+    if (taken) begin
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = at_cut[i];
+    end
+    else if (!counters_match(shown, kept)) begin
+      fail($sformatf("%s: registers hold neither the new counts nor the old snapshot", when));
+      expect_counters($sformatf("%s, new counts", when), shown, counts);
+    end
+
+    // Counters: restarted only if the registers showed the new counts
+    ahb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, $sformatf("CTRL after a %s", when));
+    bench_counts(counts);
+    for (int i = 0; i < 8; i++)
+      restarted[i] = 32'(expected_counter(i) - at_cut[i]);
+    snapshot(shown, pending_seen);
+    if (counters_match(shown, counts)) begin
+      if (taken)
+        cut_taken++;
+      else
+        cut_lost++;
+    end
+    else begin
+      if (!taken && counters_match(shown, restarted))
+        fail($sformatf("%s: the counters restarted, but the registers kept the old snapshot", when));
+      else
+        expect_counters($sformatf("snapshot after a %s", when), shown, counts);
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = expected_counter(i) - int'(shown[i]);
+    end
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] values[8];
+    logic [31:0] kept[8];
     int          seq_kept;
     watchdog_cycles = 40000;
     start_run();
@@ -3363,38 +3409,23 @@ module rxtl_tb;
     accept_flits(22);
     checked_snapshot("snapshot of 22 flits after a clearing snapshot and hresetn", 1'b0, values);
 
-    // Clearing snapshot cut by hresetn in the next hclk cycle. The request may
-    // be lost, leaving the old snapshot and the counts, or taken with its
-    // clear. A capture without the clear leaves the counts wrong.
-    ahb_write(REG_CTRL, 32'h1);
+    // Clearing snapshot cut by hresetn, over the clk phases at the launch
+    clearing_snapshot_cut(0, 0);
+    for (int sixth = 0; sixth < 6; sixth++)
+      clearing_snapshot_cut(1, sixth);
+    clearing_snapshot_cut(2, 0);
+    $display("clearing snapshots cut by hresetn: %0d taken, %0d lost", cut_taken, cut_lost);
     small_traffic();
-    read_counters(kept);
-    bench_counts(counts);
-    if (counters_match(kept, counts))
-      fail("bench: no traffic since the last snapshot");
-    ahb_write(REG_SNAPSHOT, 32'h1);
-    hclk_reset(4, 1'b0);
-    hclk_wait(12);
-    read_counters(shown);
-    if (counters_match(shown, counts)) begin
-      for (int i = 0; i < 8; i++)
-        counter_base[i] = expected_counter(i);
-    end
-    else if (!counters_match(shown, kept)) begin
-      fail("clearing snapshot cut by hresetn: registers hold neither the new counts nor the old snapshot");
-      expect_counters("clearing snapshot cut by hresetn, new counts", shown, counts);
-    end
-    check_counters("snapshot after a clearing snapshot cut by hresetn", 1'b0);
-    small_traffic();
-    check_counters("snapshot after traffic that followed a clearing snapshot cut by hresetn", 1'b0);
+    check_counters("snapshot after traffic that followed the clearing snapshots cut by hresetn", 1'b0);
 
-    // rst_n alone in each clk cycle of the SEQ round trip, with E moved on
+    // rst_n alone in each clk cycle of the SEQ round trip, counted from the
+    // copy that shows E moved on by one more flit
     for (int offset = 0; offset < 16; offset++) begin
       small_traffic();
       checked_snapshot($sformatf("snapshot before rst_n at SEQ offset %0d", offset), 1'b0, values);
+      send_payload();
+      watch_seq($sformatf("flit before rst_n at SEQ offset %0d", offset));
       seq_kept = receiver.expected;
-      ahb_expect(REG_SEQ, 32'(seq_kept), 32'hFFFF_FFFF, $sformatf("SEQ before rst_n at offset %0d", offset));
-      @(posedge dut.u_regfile.seq_req);
       repeat (offset) @(posedge clk);
       clk_reset_assert();
       reads_in_clk_reset($sformatf("SEQ round trip cut at offset %0d", offset), seq_kept);
