@@ -230,6 +230,8 @@ module rxtl_tb;
   int     fc_hdr_view[3];
   int     fc_data_view[3];
   int     fc_hdr_last[3];
+  int     fc_hdr_steps[3];
+  longint fc_hdr_step_edge[3];
   int     fc_data_last[3];
   int     fc_hist_hdr[3][16];
   int     fc_hist_data[3][16];
@@ -1123,6 +1125,10 @@ module rxtl_tb;
         fail($sformatf("class %0d header credit limit went back from %0d to %0d", c, fc_hdr_last[c], now[c]));
       else if (((now[c] - fc_hdr_last[c]) & 12'hFFF) > 1)
         fail($sformatf("class %0d header credit limit stepped from %0d to %0d", c, fc_hdr_last[c], now[c]));
+      else if (now[c] != fc_hdr_last[c]) begin
+        fc_hdr_steps[c]++;
+        fc_hdr_step_edge[c] = cycle - 1;
+      end
       if (((now[3+c] - fc_data_last[c]) & 16'hFFFF) >= 32768)
         fail($sformatf("class %0d data credit limit went back from %0d to %0d", c, fc_data_last[c], now[3+c]));
       else if (!(((now[3+c] - fc_data_last[c]) & 16'hFFFF) inside {0, 8}))
@@ -2827,10 +2833,42 @@ module rxtl_tb;
     check_credits_idle("after late 512-byte TLPs");
   endtask
 
+  // Edges from the one that takes beat 0 of a flit carrying a lone TLP to
+  // the one that steps its class's header limit, returning the TLP's credit.
+  // The banks are empty and the partner holds every header credit, so the
+  // first step after the take is that TLP's.
+  task automatic credit_loop_figure(string name, tlp_c t);
+    int     c;
+    int     steps;
+    longint beat0;
+    c = t.cls;
+    wait_cycles(64);
+    if (((fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF) != header_cap(c))
+      fail($sformatf("credit loop %s: partner holds %0d header credits, cap %0d", name,
+                     (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF, header_cap(c)));
+    steps = fc_hdr_steps[c];
+    first_capture = -1;
+    send(t);
+    send_payload();
+    drain($sformatf("credit loop %s", name), 400);
+    wait_cycles(64);
+    beat0 = first_capture;
+    if (fc_hdr_steps[c] != steps + 1)
+      fail($sformatf("credit loop %s: %0d header limit steps for one TLP", name, fc_hdr_steps[c] - steps));
+    $display("credit loop %s: beat 0 taken at edge %0d, header limit stepped at edge %0d", name, beat0,
+             fc_hdr_step_edge[c]);
+    $display("FIGURE credit_loop_%s_cycles %0d", name, fc_hdr_step_edge[c] - beat0);
+  endtask
+
   task automatic test_credits();
     tlp_c t;
     watchdog_cycles = 9000;
     start_run();
+
+    // Credit loop of one TLP of each class, fabric taking it at once
+    credit_loop_figure("posted", mwr(64, 1'b0));
+    credit_loop_figure("nonposted", mrd(1'b0));
+    credit_loop_figure("completion", cpld(16, 64));
 
     np_remainder_case();
     late_long_tlp_case();
