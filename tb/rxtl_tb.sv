@@ -24,10 +24,12 @@ module rxtl_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  localparam real HCLK_PERIOD = 2.5;
+
   // Offset start keeps hclk edges away from clk edges at first
   initial begin
     #0.37;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   logic          mac_valid = 1'b0;
@@ -228,6 +230,8 @@ module rxtl_tb;
   int     fc_hdr_view[3];
   int     fc_data_view[3];
   int     fc_hdr_last[3];
+  int     fc_hdr_steps[3];
+  longint fc_hdr_step_edge[3];
   int     fc_data_last[3];
   int     fc_hist_hdr[3][16];
   int     fc_hist_data[3][16];
@@ -1121,6 +1125,10 @@ module rxtl_tb;
         fail($sformatf("class %0d header credit limit went back from %0d to %0d", c, fc_hdr_last[c], now[c]));
       else if (((now[c] - fc_hdr_last[c]) & 12'hFFF) > 1)
         fail($sformatf("class %0d header credit limit stepped from %0d to %0d", c, fc_hdr_last[c], now[c]));
+      else if (now[c] != fc_hdr_last[c]) begin
+        fc_hdr_steps[c]++;
+        fc_hdr_step_edge[c] = cycle - 1;
+      end
       if (((now[3+c] - fc_data_last[c]) & 16'hFFFF) >= 32768)
         fail($sformatf("class %0d data credit limit went back from %0d to %0d", c, fc_data_last[c], now[3+c]));
       else if (!(((now[3+c] - fc_data_last[c]) & 16'hFFFF) inside {0, 8}))
@@ -2825,10 +2833,42 @@ module rxtl_tb;
     check_credits_idle("after late 512-byte TLPs");
   endtask
 
+  // Edges from the one that takes beat 0 of a flit carrying a lone TLP to
+  // the one that steps its class's header limit, returning the TLP's credit.
+  // The banks are empty and the partner holds every header credit, so the
+  // first step after the take is that TLP's.
+  task automatic credit_loop_figure(string name, tlp_c t);
+    int     c;
+    int     steps;
+    longint beat0;
+    c = t.cls;
+    wait_cycles(64);
+    if (((fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF) != header_cap(c))
+      fail($sformatf("credit loop %s: partner holds %0d header credits, cap %0d", name,
+                     (fc_hdr_view[c] - consumed_hdr[c]) & 12'hFFF, header_cap(c)));
+    steps = fc_hdr_steps[c];
+    first_capture = -1;
+    send(t);
+    send_payload();
+    drain($sformatf("credit loop %s", name), 400);
+    wait_cycles(64);
+    beat0 = first_capture;
+    if (fc_hdr_steps[c] != steps + 1)
+      fail($sformatf("credit loop %s: %0d header limit steps for one TLP", name, fc_hdr_steps[c] - steps));
+    $display("credit loop %s: beat 0 taken at edge %0d, header limit stepped at edge %0d", name, beat0,
+             fc_hdr_step_edge[c]);
+    $display("FIGURE credit_loop_%s_cycles %0d", name, fc_hdr_step_edge[c] - beat0);
+  endtask
+
   task automatic test_credits();
     tlp_c t;
     watchdog_cycles = 9000;
     start_run();
+
+    // Credit loop of one TLP of each class, fabric taking it at once
+    credit_loop_figure("posted", mwr(64, 1'b0));
+    credit_loop_figure("nonposted", mrd(1'b0));
+    credit_loop_figure("completion", cpld(16, 64));
 
     np_remainder_case();
     late_long_tlp_case();
@@ -3145,6 +3185,312 @@ module rxtl_tb;
   endtask
 
   // ==========================================================================
+  // Test: counter registers and SEQ across a reset of one domain
+  // ==========================================================================
+
+  function automatic string counter_name(int index);
+    string names[8];
+    names = '{"CORRECTED", "CRC_FAIL", "NAK", "ACCEPTED", "RO_HELD", "TLP_P", "TLP_NP", "TLP_CPL"};
+    return names[index];
+  endfunction
+
+  // Counts since the last clearing snapshot, as a new snapshot must show them
+  function automatic void bench_counts(output logic [31:0] counts[8]);
+    for (int i = 0; i < 8; i++)
+      counts[i] = 32'(expected_counter(i) - counter_base[i]);
+  endfunction
+
+  task automatic read_counters(output logic [31:0] values[8]);
+    for (int i = 0; i < 8; i++)
+      ahb_read(REG_CNT_BASE + 12'(4 * i), values[i]);
+  endtask
+
+  // RO_HELD is left out once an RO completion was sent
+  function automatic bit counters_match(logic [31:0] values[8], logic [31:0] expected[8]);
+    for (int i = 0; i < 8; i++) begin
+      if ($isunknown(values[i]))
+        return 1'b0;
+      if (!(i == CNT_RO_HELD && ro_sent) && values[i] != expected[i])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void expect_counters(string when, logic [31:0] values[8], logic [31:0] expected[8]);
+    for (int i = 0; i < 8; i++) begin
+      if ($isunknown(values[i]) || (!(i == CNT_RO_HELD && ro_sent) && values[i] != expected[i]))
+        fail($sformatf("%s: CNT_%s reads %0d, expected %0d", when, counter_name(i), values[i], expected[i]));
+    end
+  endfunction
+
+  function automatic void zero_counts(output logic [31:0] counts[8]);
+    for (int i = 0; i < 8; i++)
+      counts[i] = 32'd0;
+  endfunction
+
+  // Clean payload flits only, so CNT_ACCEPTED grows by exactly the count
+  task automatic accept_flits(int count);
+    int accepted;
+    accepted = receiver.count_accepted;
+    for (int i = 0; i < count; i++)
+      send_payload();
+    drain("payload flits", 4 * count + 400);
+    if (receiver.count_accepted != accepted + count)
+      fail($sformatf("bench accepted %0d of %0d payload flits", receiver.count_accepted - accepted, count));
+    hclk_wait(12);
+  endtask
+
+  // Snapshot compared with the bench's counts, which it then clears if CTRL
+  // asked for it
+  task automatic checked_snapshot(string when, bit clearing, output logic [31:0] values[8]);
+    logic [31:0] counts[8];
+    bit          pending_seen;
+    bench_counts(counts);
+    snapshot(values, pending_seen);
+    expect_counters(when, values, counts);
+    if (clearing)
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = expected_counter(i);
+  endtask
+
+  // Called with rst_n just asserted, which the caller releases afterwards. The
+  // reads wait 4 clk edges for the core to enter reset and 8 hclk cycles more,
+  // so rst_n stays low well past its minimum length.
+  task automatic reads_in_clk_reset(string when, int seq_kept);
+    logic [31:0] values[8];
+    logic [31:0] zeros[8];
+    zero_counts(zeros);
+    repeat (4) @(posedge clk);
+    hclk_wait(8);
+    ahb_expect(REG_SEQ, 32'(seq_kept), 32'hFFFF_FFFF, $sformatf("SEQ with rst_n low, %s", when));
+    read_counters(values);
+    expect_counters($sformatf("with rst_n low, %s", when), values, zeros);
+  endtask
+
+  // After E4 with no traffic: SEQ shows E within 8 hclk cycles, and every
+  // counter register reads 0 until a snapshot is taken
+  task automatic reads_after_clk_reset(string when);
+    logic [31:0] values[8];
+    logic [31:0] zeros[8];
+    zero_counts(zeros);
+    wait_released();
+    // A read started after 5 hclk cycles samples its data at the 8th edge
+    hclk_wait(5);
+    ahb_expect(REG_SEQ, 32'(receiver.expected), 32'hFFFF_FFFF, $sformatf("SEQ 8 hclk cycles after E4, %s", when));
+    read_counters(values);
+    expect_counters($sformatf("after rst_n, %s", when), values, zeros);
+  endtask
+
+  // One read of SEQ in every hclk cycle until it shows the model's E, so
+  // that the call returns a fixed time after the SEQ copy changed
+  task automatic watch_seq(string when);
+    int  expected;
+    bit  seen;
+    seen = 1'b0;
+    @(posedge hclk);
+    #0.1;
+    ahb_address(1'b0, REG_SEQ, 3'b010);
+    @(posedge hclk);
+    for (int cycles = 0; cycles < 64 && !seen; cycles++) begin
+      @(posedge hclk);
+      expected = receiver.expected;
+      seen = (ahb_hrdata === 32'(expected));
+    end
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
+    if (!seen)
+      fail($sformatf("%s: SEQ never showed E = %0d", when, expected));
+  endtask
+
+  int cut_taken = 0;
+  int cut_lost = 0;
+
+  // Time from the last rising clk edge to a moment ahead of now, as the
+  // bench's clock generator places the edges
+  function automatic real clk_phase(real ahead);
+    real since_first;
+    since_first = $realtime + ahead - clk_period / 2.0;
+    return since_first - clk_period * $floor(since_first / clk_period);
+  endfunction
+
+  // A clearing snapshot whose request hresetn cuts. The reset is first
+  // sampled at the edge that launches the request (delay 0) or delay hclk
+  // cycles later, and the launch falls in the given sixth of a clk period
+  // after a rising clk edge. The request may be lost, leaving the
+  // old snapshot and the counts, or taken, showing the new counts and
+  // restarting the counters. After a failure the bench's counts follow the
+  // design again, so that each case fails on its own.
+  task automatic clearing_snapshot_cut(int delay, int sixth);
+    logic [31:0] kept[8];
+    logic [31:0] counts[8];
+    logic [31:0] shown[8];
+    logic [31:0] restarted[8];
+    int          at_cut[8];
+    bit          taken;
+    bit          pending_seen;
+    string       when;
+    when = $sformatf("clearing snapshot cut by hresetn %0d hclk cycles after launch, clk phase %0d/6", delay, sixth);
+    ahb_write(REG_CTRL, 32'h1);
+    small_traffic();
+    read_counters(kept);
+    bench_counts(counts);
+    if (counters_match(kept, counts))
+      fail("bench: no traffic since the last snapshot");
+    for (int i = 0; i < 8; i++)
+      at_cut[i] = expected_counter(i);
+
+    // Started just after an hclk edge E, the write launches at E + 3
+    for (int edges = 0; edges < 64; edges++) begin
+      @(posedge hclk);
+      if (int'($floor(6.0 * clk_phase(3 * HCLK_PERIOD) / clk_period)) == sixth)
+        break;
+    end
+    #0.05;
+    fork
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      begin
+        do
+          @(posedge hclk);
+        while (!(ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_SNAPSHOT));
+        repeat (delay) @(posedge hclk);
+        #0.1;
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        #0.1;
+        hresetn = 1'b1;
+      end
+    join
+    hclk_wait(12);
+
+    // Registers: the new counts or the old snapshot
+    read_counters(shown);
+    taken = counters_match(shown, counts);
+    if (taken) begin
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = at_cut[i];
+    end
+    else if (!counters_match(shown, kept)) begin
+      fail($sformatf("%s: registers hold neither the new counts nor the old snapshot", when));
+      expect_counters($sformatf("%s, new counts", when), shown, counts);
+    end
+
+    // Counters: restarted only if the registers showed the new counts
+    ahb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, $sformatf("CTRL after a %s", when));
+    bench_counts(counts);
+    for (int i = 0; i < 8; i++)
+      restarted[i] = 32'(expected_counter(i) - at_cut[i]);
+    snapshot(shown, pending_seen);
+    if (counters_match(shown, counts)) begin
+      if (taken)
+        cut_taken++;
+      else
+        cut_lost++;
+    end
+    else begin
+      if (!taken && counters_match(shown, restarted))
+        fail($sformatf("%s: the counters restarted, but the registers kept the old snapshot", when));
+      else
+        expect_counters($sformatf("snapshot after a %s", when), shown, counts);
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = expected_counter(i) - int'(shown[i]);
+    end
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] values[8];
+    logic [31:0] kept[8];
+    int          seq_kept;
+    watchdog_cycles = 40000;
+    start_run();
+
+    // rst_n alone clears the counter registers, and SEQ keeps its value
+    accept_flits(154);
+    checked_snapshot("154 flits before rst_n", 1'b0, values);
+    seq_kept = receiver.expected;
+    ahb_expect(REG_SEQ, 32'(seq_kept), 32'hFFFF_FFFF, "SEQ before rst_n");
+    clk_reset_assert();
+    reads_in_clk_reset("after 154 flits", seq_kept);
+    clk_reset_release();
+    reads_after_clk_reset("after 154 flits");
+    check_counters("first snapshot after rst_n", 1'b0);
+
+    // Minimum length, read after release only
+    accept_flits(61);
+    checked_snapshot("61 flits before a minimum rst_n", 1'b0, values);
+    clk_reset(16);
+    reads_after_clk_reset("minimum rst_n after 61 flits");
+
+    // hresetn alone keeps the counter registers
+    accept_flits(93);
+    small_traffic();
+    checked_snapshot("snapshot before hresetn", 1'b0, kept);
+    hclk_reset(4, 1'b0);
+    @(posedge hclk);
+    read_counters(values);
+    expect_counters("after hresetn alone", values, kept);
+    ahb_expect(REG_SNAPSHOT, 32'h0, 32'hFFFF_FFFF, "SNAPSHOT after hresetn alone");
+    check_counters("snapshot after hresetn alone", 1'b0);
+
+    // With COUNT_CLEAR_ON_SNAPSHOT, hresetn keeps the cleared snapshot and
+    // CTRL returns to 0, so the next snapshot holds only the counts after it
+    ahb_write(REG_CTRL, 32'h1);
+    accept_flits(37);
+    small_traffic();
+    checked_snapshot("clearing snapshot before hresetn", 1'b1, kept);
+    hclk_reset(4, 1'b0);
+    @(posedge hclk);
+    read_counters(values);
+    expect_counters("clearing snapshot after hresetn alone", values, kept);
+    ahb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after hresetn alone");
+    accept_flits(22);
+    checked_snapshot("snapshot of 22 flits after a clearing snapshot and hresetn", 1'b0, values);
+
+    // Clearing snapshot cut by hresetn, over the clk phases at the launch
+    clearing_snapshot_cut(0, 0);
+    for (int sixth = 0; sixth < 6; sixth++)
+      clearing_snapshot_cut(1, sixth);
+    clearing_snapshot_cut(2, 0);
+    $display("clearing snapshots cut by hresetn: %0d taken, %0d lost", cut_taken, cut_lost);
+    small_traffic();
+    check_counters("snapshot after traffic that followed the clearing snapshots cut by hresetn", 1'b0);
+
+    // rst_n alone in each clk cycle of the SEQ round trip, counted from the
+    // copy that shows E moved on by one more flit
+    for (int offset = 0; offset < 16; offset++) begin
+      small_traffic();
+      checked_snapshot($sformatf("snapshot before rst_n at SEQ offset %0d", offset), 1'b0, values);
+      send_payload();
+      watch_seq($sformatf("flit before rst_n at SEQ offset %0d", offset));
+      seq_kept = receiver.expected;
+      repeat (offset) @(posedge clk);
+      clk_reset_assert();
+      reads_in_clk_reset($sformatf("SEQ round trip cut at offset %0d", offset), seq_kept);
+      clk_reset_release();
+      reads_after_clk_reset($sformatf("SEQ round trip cut at offset %0d", offset));
+    end
+    small_traffic();
+    check_counters("after the SEQ round trips cut by rst_n", 1'b0);
+
+    // rst_n alone while a snapshot request is pending. Whether it is taken
+    // before the reset, lost, or taken after E4, the registers read 0 after
+    // the release.
+    ahb_write(REG_CTRL, 32'h0);
+    for (int offset = 0; offset < 8; offset++) begin
+      small_traffic();
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      repeat (offset) @(posedge clk);
+      clk_reset(16);
+      reads_after_clk_reset($sformatf("snapshot cut by rst_n at %0d", offset));
+      hclk_wait(12);
+      ahb_expect(REG_SNAPSHOT, 32'h0, 32'hFFFF_FFFF, $sformatf("SNAPSHOT after a request cut by rst_n at %0d", offset));
+      small_traffic();
+      check_counters($sformatf("after a snapshot cut by rst_n at %0d", offset), 1'b0);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3169,6 +3515,7 @@ module rxtl_tb;
       "ahb":         test_ahb();
       "reset":       test_reset();
       "reset_sweep": test_reset_sweep();
+      "counters":    test_counters();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d flits, Ack/Nak latency %0d, TLPs issued P %0d NP %0d Cpl %0d, %0d eligible checks",
