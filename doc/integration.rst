@@ -144,10 +144,18 @@ sta session for each mode and corner, and annotates ``u_flit_check`` and
 ``u_bank0`` to ``u_bank3`` each with its own level's SPEF. The top's functional
 and shift constraints are read as they stand, with clocks propagated through
 the built trees. Setup is judged at SS, and hold at SS and FF. The SRAM macros
-get the same 10% derate as in the partitions' constraints, because the top's
+get the same derates as in the bank's constraints, because the top's
 constraints name no macro. Hold inside a partition can read a few picoseconds
 worse flat than alone, so a partition closed with no hold margin may fail
 here.
+
+The kit has typical views (0.7 V, 25 C) of both SRAM macros and no others.
+The bank's constraints scale the macros' delays and setup checks as the
+kit's own registers scale, by 1.47 at SS and 0.72 at FF, with the 5% OCV on
+top, and keep the typical hold checks. Every timing figure of the bank, of
+the top (through the bank's timing views) and of the flat timing therefore
+rests on these scaled typical views and is an estimate until the macros have
+views of their own at SS and FF.
 
 ``make ir-sum`` reads the ``drop/VDD`` and ``drop/VSS`` items of each level's
 sign-off report, and adds the worst partition's static drop to the top's on

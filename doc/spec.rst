@@ -614,6 +614,15 @@ input rate needs a credit loop of at most 18 cycles, from the partner sending
 a TLP to seeing its credit again. Five completions of 256 bytes need a loop of
 at most 10 cycles, and smaller TLPs need a shorter loop in proportion.
 
+The port's own part of the loop runs from the edge that takes beat 0 of the
+flit that carries a TLP to the step of the header limit on ``txl_fc_`` that
+returns its credit, with the fabric taking TLPs at once. It is 16 cycles for
+a non-posted request and for a posted request without data, whose credit
+returns at the split. It is 30 cycles for a posted request or a completion
+with data while the link partner holds its whole data allowance, because the
+lines of its data leave room for the full header allowance only at its pop
+(testbench, credits run).
+
 The bank of a TLP follows the count of stored TLPs of every class, so the link
 partner can steer any outstanding TLP to any bank by sending TLPs of other
 classes first. The bound therefore uses the smallest free space over the four
