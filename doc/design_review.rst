@@ -85,7 +85,9 @@ covers it. A test marked planned has not run yet.
        the neighbours reset with ``rst_n``.
      - Each reset alone in mid-traffic, an AHB access in the first cycle after
        ``hresetn``, the first beat and credit at E4, resets at minimum length
-       from a random start state and in each cycle of a crossing.
+       from a random start state and in each cycle of a crossing. Counters
+       run: counter registers and SEQ across a reset of one domain, at each
+       offset of the snapshot and SEQ handshakes.
    * - R8
      - Flit 100 fails and flits 101 to 104 arrive before the Nak leaves.
        Accepting them shifts every later number, and Naking each asks for five

@@ -192,6 +192,20 @@ Until the levels are routed, ``make flat-timing FLAT_PARASITICS=none`` times
 the placed netlists on ideal clocks without SPEF. Every session then prints a
 ``NOTE`` line saying so, and its figures are not sign-off figures.
 
+Hand-off views
+==============
+
+``make handoff LEVEL=NAME`` writes a level's abstract (LEF), its Liberty
+views and SPEF at SS, TT and FF, its routed netlist and one SDC per sign-off
+mode, ``handoff/NAME.func.sdc`` and ``handoff/NAME.shift.sdc``. Each SDC is
+written from the routed database and its extraction at SS with that mode's
+constraints read, and stands alone. Its times are in ps and its loads in fF,
+the kit's units, and it has no ``set_units`` line. The port budgets count
+from the clock pin of the register nearest the mean clock arrival, which the
+file names. Sign-off picks that register again at each corner on its own
+extraction, so port paths timed with the file can differ from sign-off's by
+a few picoseconds.
+
 Metal-only respin
 =================
 

@@ -35,11 +35,13 @@ width stays at 128 bytes. The sizing parameter ``LINE_BYTES`` sets the bank line
 and the fabric data width. The RTL supports 128 only, which the output
 throughput needs. A line is 128 bytes (32 DW).
 
-The RTL is frozen at commit b03f2b1. At that commit the starting
-utilizations (flit check 60.3%, banks 62.0%) give partitions of 306.0 x
-91.8 um and 192.9 x 203.6 um and a die of 1,120.8 x 224.1 um (0.251 mm\ :sup:`2`),
-as the derivations show. A later RTL change needs a reason from a report, a
-review finding or a failing test, and is recorded with the runs.
+The RTL is frozen at commit fee8a87, where the register file's crossings
+changed. The partitions' RTL is as at the first freeze, commit b03f2b1. At
+that commit the starting utilizations (flit check 60.3%, banks 62.0%) give
+partitions of 306.0 x 91.8 um and 192.9 x 203.6 um and a die of 1,120.8 x
+224.1 um (0.251 mm\ :sup:`2`), as the derivations show. A later RTL change
+needs a reason from a report, a review finding or a failing test, and is
+recorded with the runs.
 
 The data path runs as follows. The flit check corrects each flit with the FEC,
 checks its CRC and applies the sequence rules. The beats of an accepted flit

@@ -129,7 +129,7 @@ Region fences around the tables raised the overflow of a scratch copy to
 Spreading the cells again around the output registers after they are moved
 to their pins had taken a scratch copy of the tree's database from 58,410
 to 41,636 tracks of overflow, without timing. In the flow, as a timing- and
-routability-driven placement of its own (trial r9), placement setup rose
+routability-driven placement of its own (a trial), placement setup rose
 from +24.3 to +41.1 ps, but the first global route read 60,013 tracks
 (run r8: 57,566 at the same point), so the trial was stopped and left out.
 
