@@ -66,6 +66,16 @@ t6          rxtl        gds    SS       +7.4       0          +18.6      0      
 t6          rxtl        gds    FF       +245.0     0          +3.6       0         219       0        --          --        --     layout_r8_t7
 t7          rxtl        gds    SS       +13.7      0          +27.0      0         226       0        --          --        --     layout_r8_t7
 t7          rxtl        gds    FF       +254.0     0          +10.1      0         226       0        --          --        --     layout_r8_t7
+r9          flit_check  gds    SS       +7.3       0          +9.0       0         58,162    7,651    20,473      148,299   76%    layout_r9_t9
+r9          flit_check  gds    FF       +168.3     0          +4.3       0         58,162    7,651    20,473      148,299   76%    layout_r9_t9
+r9          queue_bank  gds    SS       -20.9      -164       +18.8      0         26,605    59       26,642      87,177    70%    layout_r9_t9
+r9          queue_bank  gds    FF       +125.0     0          +10.3      0         26,605    59       26,642      87,177    70%    layout_r9_t9
+r10         queue_bank  gds    SS       -14.3      -14        +21.0      0         21,004    561      27,237      93,064    72%    layout_r9_t9
+r10         queue_bank  gds    FF       +120.8     0          +8.1       0         21,004    561      27,237      93,064    72%    layout_r9_t9
+t8          rxtl        gds    SS       +7.4       0          +26.0      0         967       0        --          --        --     layout_r9_t9
+t8          rxtl        gds    FF       +239.9     0          +10.0      0         967       0        --          --        --     layout_r9_t9
+t9          rxtl        gds    SS       +8.7       0          +21.7      0         487       0        --          34,533    --     layout_r9_t9
+t9          rxtl        gds    FF       +251.2     0          +10.3      0         487       0        --          34,533    --     layout_r9_t9
 ==========  ==========  =====  =======  =========  =========  =========  ========  ========  =======  ==========  ========  =====  ==========================
 
 Run r1 came from commit 1410e15, with the layout scripts of the run
@@ -90,6 +100,10 @@ the flit check's ECO stage). Run r8 came from commit 7f1f704, with the flit
 check's ECO stage of commit 616948b, run t6 from 7f1f704 with both
 partitions of run r7, and run t7 from 616948b with the flit check of run r8
 and the bank of run r7.
+
+Run r9 came from commit 83846e6 (the flit check with the scripts of run
+r8), run r10 from a4d30bc, run t8 from 9f99a35 and run t9 from 15edef0,
+each with the flit check of run r9 and the bank of run r10.
 
 The file signoff.csv beside this index is written by the sign-off command
 (``signoff run ... --record``), one row per figure of each level's last full

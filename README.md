@@ -16,50 +16,52 @@ four times, 8 x `fakeram7_64x256` and 3 x `fakeregfile_128x64` each).
 
 ![Routed top level](doc/images/rxtl_routed.png)
 
-The picture shows the routed top level of run t7 (banks 0 and 1 west, the
+The picture shows the routed top level of run t9 (banks 0 and 1 west, the
 flit check below the top logic in the centre, with the rows of the `mac_`
 buffers under it, banks 2 and 3 east, the top band along the north edge),
 drawn by flow/picture.tcl from its final DEF (`PICTURE_DEF` set to
 `build/rxtl/6_final.def`) and scaled to 1,200 pixels with ImageMagick
-(`convert -resize 1200x`), at commit 616948b. The routed partitions that it
+(`convert -resize 1200x`), at commit 15edef0. The routed partitions that it
 holds are in
 [doc/images/queue_bank_routed.png](doc/images/queue_bank_routed.png) (run
-r7) and [doc/images/flit_check_routed.png](doc/images/flit_check_routed.png)
-(run r8), drawn the same way.
+r10) and [doc/images/flit_check_routed.png](doc/images/flit_check_routed.png)
+(run r9), drawn the same way.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit b03f2b1 (see
-the specification, section Design). Every level reaches GDS at the frozen
-RTL. The sign-off command has run in full on the flit check of run r8 and
-the bank of run r7, and on everything but DRC of the top of run t7, which
-holds both (see the record of runs r8 to t7). The top's DRC ran on run t5,
-whose grid run t7 shares.
+The design is **not signed off**. The RTL is frozen at commit fee8a87 (see
+the specification, section Design). Every level reaches GDS. In this round
+the SRAM macros are timed with derates taken from the kit's own register
+scaling (x1.47 at SS, x0.72 at FF, with 5% OCV on top), the register
+file's crossings follow the rule that a held word changes only when its
+own handshake captures it, and the bank's layout holds slews to 200 ps.
+Runs r9 (flit check), r10 (bank) and t9 (top) were built from these
+commits, and the sign-off command ran on the bank of run r10 in full, on
+everything but DRC and levels of the top of run t9, and on the top's DRC
+alone (see the record of runs r9 to t9). The flit check's full run was
+ended by the machine running out of memory after LVS, power and RTL.
 
-Hold repair now keeps 5 ps of setup and puts its cells at their loads, and
-the flit check repairs hold on its routes too. The flit check of run r8
-meets setup (+20.2 ps at SS) and hold (+2.0 ps at FF) at every corner, and
-passes electrical, clocks, power and IR. It misses routing (9,525 markers,
-1,368 of them shorts), DRC (434 markers) and LVS (554 shorts) in the walk
-tables' columns, where the die asks for more east-west wire than M2, M4
-and M6 hold, and mutants (25 of 30, where three survivors change terms that
-no input can set). The bank of run r7 passes everything but 16 slews at SS
-and 2 at TT (worst 0.424 ns against 0.32 ns); its run r8 put the hold cells
-at their loads but missed setup in the flow, so run r7 stays in the top.
-On the top of run t7 the sign-off command has passed lock, size, structure,
-equivalence, design, bench, gate simulation, coverage, mutants, RTL,
-placement, crossings, grid, macros, LVS, electrical, parasitics, slack
-(setup +12.8 ps at SS, hold +9.4 ps at FF), corners, power, clocks, SDC,
-constraints, exceptions, IR (VDD 0.33%, VSS 0.39%), routing and goals (27
-groups), and the drop summed over the levels is 0.62% on VDD and 0.63% on
-VSS against 2.5%. Levels stays open while no partition passes a whole run. The top's DRC of run t5 found 284
-markers, all inside the flit check, and none of the grid's via-stack
-markers of run t2.
-Flat timing of run t7 meets setup (+6.6 ps at SS) and hold (+5.0 ps at
-FF) across the levels in both modes. All ten testbench runs pass with 100%
-line and branch coverage, and the bench now catches three more mutants.
-Every miss stands in `signoff/pending` with its figure, and `runs/` records
-the runs.
+Timing with the new derates is met at sign-off. The bank of run r10 meets
+setup (+2.7 ps at SS) and hold (+7.4 ps at FF) in both modes at every
+corner, with no slew over the kit's limit, and the top of run t9 meets
+setup (+9.2 ps at SS) and hold (+7.6 ps at FF). These figures, and the flat
+timing, rest on the macros' typical views scaled to SS and FF, and are
+estimates. The bank misses routing (659 markers, 169 of them shorts), DRC
+(22 markers in the windows drawn) and LVS (87 shorts), nearly all in the
+logic column at its inner edge under the north macro row, where the
+slew limit and the ECO stage's hold buffers left more nets than tracks.
+The top misses LVS on 4 shorts that are the bank's (its pins
+`out_data[1019]` and `out_data[1020]`), and electrical on 100 slews of the
+outer banks' tied chain inputs (worst 0.465 ns against 0.320 ns), which the
+heavier chain inputs of bank r10 overload. The flit check of run r9 misses
+LVS (552 shorts) where the walk tables' columns over-ask M2, M4 and M6, as
+in run r8, and mutants (25 of 30, where three survivors change terms that
+no input can set). Levels stays open while no partition passes a whole run.
+Flat timing of run t9 meets setup (+5.4 ps at SS) and hold (+4.4 ps at
+FF) across the levels in both modes. All eleven testbench runs pass, the
+new counters run among them, which fails on the register file as it was
+before this round. Every miss stands in `signoff/pending` with its figure,
+and `runs/` records the runs.
 
 CI (`make -j4 -Otarget ci`) runs the function checks with coverage and the
 mutants, the flow at full size through detailed route at every level, the
@@ -81,27 +83,27 @@ extraction unless it says sign-off. Run names refer to
 
 | Target (specification) | Level | Measured | Run and commit | Status |
 |---|---|---|---|---|
-| Core clock 1.05 GHz at SS | flit_check | sign-off: setup +20.2 ps at SS and hold +2.0 ps at FF, met at every corner in both modes | r8 (616948b) | met |
-| | queue_bank | sign-off: setup +12.3 ps and hold +8.0 ps, met at every corner in both modes | r7 (56b80fd) | met |
-| | rxtl | flow: setup +13.7 ps at SS, hold +27.0 ps at SS and +10.1 ps at FF; sign-off: setup +12.8 ps at SS and hold +9.4 ps at FF, met at every corner in both modes (run t5 had missed setup by 0.25 ps behind hold cells) | t7 (616948b) | met |
-| Routing on M2 to M6, DRC clean | flit_check | overflow 55,507 tracks on 43,457 gcell edges, 7,691 router violations; sign-off: 9,525 markers (1,368 of them shorts), 434 DRC markers, 554 LVS shorts, in the walk tables' columns; no open net | r8 | open |
-| | queue_bank | overflow 20,703 tracks on 17,371 edges, router clean after the ECO stage; sign-off DRC, LVS and routing pass | r7 | met |
-| | rxtl | overflow 226 tracks, router clean; sign-off LVS and routing of t7 pass; DRC of run t5: 284 markers, all inside the flit check, none in the grid | t7, t5 | open |
-| Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,042 synthesized, 148,299 laid out | b03f2b1, r8 | estimate corrected, see the specification |
-| | queue_bank | 49,066 synthesized, 92,837 laid out | b03f2b1, r7 | |
-| | rxtl | 16,446 own synthesized, 33,878 laid out | t7 | |
-| Starting utilization 60% flit check, 62% banks | flit_check | 60.3% at the start, 76% routed | b03f2b1, r8 | met |
-| | queue_bank | 62.0% at the start, 71% routed | b03f2b1, r7 | met |
+| Core clock 1.05 GHz at SS | flit_check | flow: setup +7.3 ps at SS, hold +9.0 ps at SS and +4.3 ps at FF (r9); sign-off of run r8, from the same scripts: setup +20.2 ps at SS and hold +2.0 ps at FF, met at every corner in both modes (its run on r9 was ended before timing) | r9 (83846e6), r8 | met at sign-off on r8 |
+| | queue_bank | sign-off: setup +2.7 ps at SS and hold +7.4 ps at FF, met at every corner in both modes, with the macros' typical views scaled to SS and FF (estimate) | r10 (a4d30bc) | met (estimate) |
+| | rxtl | flow: setup +8.7 ps at SS, hold +21.7 ps at SS and +10.3 ps at FF; sign-off: setup +9.2 ps at SS and hold +7.6 ps at FF, met at every corner in both modes, through the bank's views (estimate) | t9 (15edef0) | met (estimate) |
+| Routing on M2 to M6, DRC clean | flit_check | overflow 58,162 tracks on 44,664 gcell edges, 7,651 router violations and 10 wiring faults; sign-off LVS 552 shorts (r9); sign-off routing 9,525 markers (1,368 shorts) and DRC 434 markers on run r8, in the walk tables' columns; no open net | r9, r8 | open |
+| | queue_bank | overflow 21,004 tracks on 16,992 edges, 561 router violations after the ECO stage; sign-off: 659 markers (169 shorts), 22 DRC markers in the 84 windows drawn, 87 LVS shorts, nearly all at the inner edge under the north macro row | r10 | open |
+| | rxtl | overflow 487 tracks, router clean; sign-off LVS: 4 shorts, the bank's own at its pins out_data[1019] and [1020]; DRC: see signoff/pending | t9 | open |
+| Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,042 synthesized, 148,299 laid out | b03f2b1, r9 | estimate corrected, see the specification |
+| | queue_bank | 49,411 synthesized, 93,064 laid out | a4d30bc, r10 | |
+| | rxtl | 16,029 own synthesized, 34,533 laid out | t9 | |
+| Starting utilization 60% flit check, 62% banks | flit_check | 60.3% at the start, 76% routed | b03f2b1, r9 | met |
+| | queue_bank | 62.0% at the start, 72% routed | b03f2b1, r10 | met |
 | Outline 5:1, channels at most 12 um | rxtl | die 1,120.8 x 224.1 um (0.251 mm2), partitions 306.0 x 91.8 and 192.9 x 203.6 um, channels 9.9 to 10.3 um | ef6303f, outline unchanged at b03f2b1 | met |
-| SLVT at most 32% of cells | all | flit check 19.0% of 148,299, bank 19.6% of 92,837, top 8.9% of 33,878 laid-out cells | r8, r7, t7 | met |
+| SLVT at most 32% of cells | all | flit check 19.0% of 148,299, bank 17.8% of 93,064, top 9.5% of 34,533 laid-out cells | r9, r10, t9 | met |
 | Spares 2 to 3% of cell area, 25 um reach | partitions | placed: flit check 2.42%, bank 2.42%; reach at most 6.5 and 8.0 um of every site | r7 | met at placement |
 | Scan chains 32 / 12 per bank / 8 + 1 | all | 89 chains; 32 x 713-714 flops in the flit check, 12 x 1,515-1,516 per bank | r9 | met |
 | Ack/Nak within 8 cycles of beat 0 | flit_check + rxtl | 6 cycles | bench | met in the bench |
 | Pop to next header eligible within 7 cycles | rxtl | successor popped at t+1, the entry after it at t+6 (eligible from t+5) | 0d18614, issue model | met |
-| Testbench runs | rxtl | 10 of 10 pass | 000cec7 | met |
+| Testbench runs | rxtl | 11 of 11 pass | febe9df | met |
 | Input 128 and output 128 bytes per cycle | rxtl | in 128.00 over the beat cycles (122.13 over all cycles at the link rate); out 128.00 on the 256/512 mix and on 128-byte posted writes | aa7860c | met in the bench |
 | Coverage 90% lines and branches | all | 100% lines and branches at every level | aa7860c | met, in CI |
-| Mutants 26 of 30, control 14 of 20 | all | sign-off passes at the top (t7) and the bank (r7); flit check 25 of 30 and 20 of 20 (r8), three survivors that no input can reach; the bench catches three survivors of the top's and the bank's checks that it missed, and two more are equivalent | t7, r7, r8, 000cec7 | open at the flit check |
+| Mutants 26 of 30, control 14 of 20 | all | sign-off passes at the top (t9) and the bank (r10); flit check 25 of 30 and 20 of 20, three survivors that no input can reach | t9, r10, 5b61c6c | open at the flit check |
 | Netlist equal to the RTL | all | sign-off's equivalence and RTL checks pass at every level; the equivalence proof of the routed top (run t4) is conclusive now and proves it equal | t7, r8, r7, 8b015e1 | met |
 | No control output unknown after reset | all | passes at every level | 1410e15 | met |
 | Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | bank 0.29% and flit check 0.17% (their sign-off); top VDD 0.33% and VSS 0.39% (t7 sign-off); summed over the levels 0.62% (VDD) and 0.63% (VSS) | r8, r7, t7 | met |
