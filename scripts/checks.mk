@@ -229,9 +229,38 @@ check-route-bad: | $(CHECKS)
 	echo "check-route-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+# Each mode's hand-off SDC is read alone on its level's final database and
+# SPEF. It must source no file and read without a message, and check_setup
+# and the worst slack at SS must be those of the session that wrote it. The
+# bad case is the start of the bank's functional file with the sign-off's
+# helper sourced, which would read without a message here.
+HANDOFF_CHECK = LEVEL=$(1) MODE=$(2) HANDOFF_SDC=$(3) RESULTS_DIR=$(BUILD_ROOT)/$(1) \
+                PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) CORNER=slow \
+                $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/check_handoff_sdc.tcl
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad $(addprefix check-handoff-sdc-,$(LEVELS))
+check-handoff-sdc: $(addprefix check-handoff-sdc-,$(SELECTED))
+
+$(addprefix check-handoff-sdc-,$(LEVELS)): check-handoff-sdc-%:
+	@failed=0; \
+	for mode in $(MODES); do \
+	  ( set -o pipefail; $(call HANDOFF_CHECK,$*,$$mode,$(BUILD_ROOT)/$*/handoff/$*.$$mode.sdc) 2>&1 | \
+	    grep -E '^(FIGURE|PASS|FAIL|Error)' ) || failed=1; \
+	done; \
+	exit $$failed
+
+check-handoff-sdc-bad: | $(CHECKS)
+	@if $(call HANDOFF_CHECK,queue_bank,func,tests/cases/handoff_source.sdc) > $(CHECKS)/handoff_bad.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/handoff_bad.log; echo "check-handoff-sdc-bad: the bad case passed"; exit 1; \
+	fi; \
+	grep '^FAIL handoff_source' $(CHECKS)/handoff_bad.log && echo "check-handoff-sdc-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All netlist checks, and their bad cases
 # ----------------------------------------------------------------------------
 .PHONY: check-netlists check-bad-cases
 check-netlists: check-slvt check-xprop check-equiv check-scan
 
-check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad check-spares-bad check-overflow-bad check-route-bad flat-timing-bad ir-sum-bad
+check-bad-cases: check-slvt-bad check-xprop-bad check-equiv-bad check-scan-bad check-spares-bad check-overflow-bad check-route-bad check-handoff-sdc-bad flat-timing-bad ir-sum-bad

@@ -1,0 +1,44 @@
+# ==============================================================================
+# handoff_sdc.tcl : one sign-off mode's constraints, standing alone
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set mode $::env(MODE)
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# ------------------------------------------------------------------------------
+# Mode constraints on the built tree
+# ------------------------------------------------------------------------------
+# The port budgets count from the register nearest the mean clock arrival,
+# which the mode's SDC picks through a helper of the sign-off as it is read,
+# so the wires are read first. The file written here names that register's
+# clock pin and needs neither the helper nor the pick. The pick is made here,
+# at SS on the flow's extraction. The sign-off extracts again and picks at
+# each corner in a session of its own, so its register can differ, and with
+# it the port paths by a few picoseconds.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+file mkdir $results/handoff
+write_sdc -no_timestamp $results/handoff/$level.$mode.sdc
+
+# ------------------------------------------------------------------------------
+# Figures for the read-back check
+# ------------------------------------------------------------------------------
+sta::with_output_to_variable setup_text {check_setup}
+
+set figures [list [format "setup_wns %.3f" [sta::worst_slack -max]] \
+                 [format "hold_wns %.3f" [sta::worst_slack -min]]]
+foreach line [split $setup_text "\n"] {
+  if {[string match Warning* $line]} {
+    lappend figures "check_setup $line"
+  }
+}
+
+file mkdir $results/reports
+set report [open $results/reports/handoff_$mode.rpt w]
+puts $report [join $figures "\n"]
+close $report
+puts "handoff: $level $mode\n[join $figures "\n"]"
