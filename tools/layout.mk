@@ -52,6 +52,7 @@ SCRIPTS_route     := $(ROUTE_SETTINGS) flow/route.tcl flow/balance.tcl
 SCRIPTS_eco       := $(ROUTE_SETTINGS) flow/eco.tcl
 SCRIPTS_final     := $(ROUTE_SETTINGS) flow/final.tcl
 SCRIPTS_views     := $(SETTINGS) flow/views.tcl
+SCRIPTS_handoff   := $(SETTINGS) flow/handoff_sdc.tcl $(foreach mode,$(MODES),constraints/$(LEVEL).$(mode).sdc)
 SCRIPTS_gds       := scripts/merge_gds.py
 SCRIPTS_netlist   := flow/netlist.tcl
 stamp = $(LAYOUT_DIR)/stamps/$(1).stamp
@@ -124,7 +125,7 @@ $(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_grt.odb $(call stamp,route)
 $(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_3_route.odb $(call stamp,eco)
 	$(call run_stage,eco)
 
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc &: \
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef &: \
     $(LAYOUT_DIR)/5_4_eco.odb $(call stamp,final)
 	$(call run_stage,final)
 
@@ -158,10 +159,21 @@ $(LAYOUT_DIR)/views/$(LEVEL)_$(1).lib $(call view_spef,$(1)) &: $(LAYOUT_DIR)/$(
 endef
 $(foreach corner,typical fast,$(eval $(call view_rule,$(corner))))
 
+# The constraints of each sign-off mode, one laypnr session a mode at the
+# slow corner on the routed design and its SPEF, with the helper's register
+# picks written out so that the file stands alone. The figures beside them
+# are for check-handoff-sdc.
+HANDOFF_SDCS  := $(foreach mode,$(MODES),$(LAYOUT_DIR)/handoff/$(LEVEL).$(mode).sdc)
+HANDOFF_VIEWS := $(if $(filter rxtl,$(LEVEL)),$(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/views/$(p)_slow.lib))
+
+$(LAYOUT_DIR)/handoff/$(LEVEL).%.sdc $(LAYOUT_DIR)/reports/handoff_%.rpt: \
+    $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(call stamp,handoff) $(HANDOFF_VIEWS)
+	$(call run_stage,handoff_sdc,CORNER=slow MODE=$* SDC=constraints/$(LEVEL).$*.sdc,handoff_$*)
+
 # The hand-off set: abstract, timing views and SPEF of each corner, netlist
-# and constraints of the routed design.
+# of the routed design and the constraints of each sign-off mode.
 handoff: views $(foreach corner,slow typical fast,$(call view_spef,$(corner))) \
-         $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc
+         $(LAYOUT_DIR)/6_final.v $(HANDOFF_SDCS)
 
 # Each missing view file of the top's floorplan would start a make of the
 # views of its own, all at once, so the top's rules run one at a time.
