@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl : fill, final database, netlist and constraints
+# final.tcl : fill, final database, netlist and parasitics
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -24,7 +24,6 @@ check_placement
 write_db      $results/6_final.odb
 write_def     $results/6_final.def
 write_verilog -remove_cells $fill_cells $results/6_final.v
-write_sdc     $results/6_final.sdc
 
 # ------------------------------------------------------------------------------
 # Reports
