@@ -18,7 +18,8 @@ read_spef $results/6_final.spef
 # each corner in a session of its own, so its register can differ, and with
 # it the port paths by a few picoseconds.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+sta::with_output_to_variable read_text [list read_sdc $::env(SDC)]
+puts -nonewline $read_text
 set_propagated_clock [all_clocks]
 
 file mkdir $results/handoff
@@ -35,6 +36,13 @@ foreach line [split $setup_text "\n"] {
   if {[string match Warning* $line]} {
     lappend figures "check_setup $line"
   }
+}
+
+# The mode's own warnings, without their file and line, which differ in the
+# written file: the top's bound from the flit check's spare status pin is
+# one.
+foreach message [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $read_text] {
+  lappend figures "read_sdc [regsub {\S+ line \d+, } $message {}]"
 }
 
 file mkdir $results/reports

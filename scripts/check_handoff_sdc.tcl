@@ -65,9 +65,7 @@ read_db $results/6_final.odb
 if {[catch {sta::with_output_to_variable read_text [list read_sdc $sdc]} message]} {
   report 0 handoff_read "$sdc: $message"
 } else {
-  set messages [regexp -all -inline -line {^.*(WARNING|ERROR).*$} $read_text]
-  report [expr {[llength $messages] == 0}] handoff_read \
-    [expr {[llength $messages] ? "[llength $messages] messages, first: [lindex $messages 0]" : "read without a message"}]
+  set read_messages [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $read_text]
 }
 read_spef $results/6_final.spef
 
@@ -81,6 +79,8 @@ foreach line [split [read $file] "\n"] {
     dict set expected $name $value
   } elseif {[regexp {^check_setup (.+)$} $line -> warning]} {
     dict lappend expected check_setup $warning
+  } elseif {[regexp {^read_sdc (.+)$} $line -> message]} {
+    dict lappend expected read_sdc $message
   } elseif {$line ne ""} {
     give_up "$figures_file: line not understood: $line"
   }
@@ -88,6 +88,20 @@ foreach line [split [read $file] "\n"] {
 close $file
 if {![dict exists $expected setup_wns] || ![dict exists $expected hold_wns]} {
   give_up "$figures_file holds no setup and hold slack"
+}
+
+# Only a message that reading the mode's SDC did not give counts, compared
+# without its file and line.
+if {[info exists read_messages]} {
+  set added {}
+  foreach message $read_messages {
+    set text [regsub {\S+ line \d+, } $message {}]
+    if {![dict exists $expected read_sdc] || $text ni [dict get $expected read_sdc]} {
+      lappend added $message
+    }
+  }
+  report [expr {[llength $added] == 0}] handoff_read \
+    [expr {[llength $added] ? "[llength $added] new messages, first: [lindex $added 0]" : "read without a message that the mode's SDC did not give"}]
 }
 
 sta::with_output_to_variable setup_text {check_setup}
