@@ -164,3 +164,58 @@ memory, with four sign-off runs and the flat timing side by side, after
 LVS (552 shorts; run r8: 554), power and RTL. Its routing and DRC were not
 run on run r9, and its pending rows keep the figures of run r8, which the
 same scripts built.
+
+5 Flat timing and hand-off constraints
+======================================
+
+Flat timing of run t9 (all three levels' final netlists, each with its own
+extraction, the macros with the bank's derates) passed in all four
+sessions:
+
+=====================  ===========  ============  ============
+Session                Setup (ps)   Hold (ps)     Boundary (ps)
+=====================  ===========  ============  ============
+func, SS               +5.4         +9.0          +26.5 / +35.2
+func, FF               --           +4.4          -- / +17.4
+shift, SS              +7,802.4     +13.1         +7,813.2 / +117.9
+shift, FF              --           +6.0          -- / +50.2
+=====================  ===========  ============  ============
+
+The boundary figures are setup and hold of the paths that cross a
+partition's edge. The worst functional setup path runs inside bank 1, from
+``bank_q[1]`` to ``u_out_chain.out_hdr[166]``.
+
+The hand-off writes one SDC per sign-off mode from the routed database.
+Each was read back alone on its own level and gave the writing session's
+worst slack to 0.01 ps with no new warning from check_setup or from the
+reader, on the bank of run r10 and the top of run t9 (flow extraction, SS):
+
+=================  ==============  ==============
+Level, mode        Setup (ps)      Hold (ps)
+=================  ==============  ==============
+queue_bank, func   -12.903         +20.991
+queue_bank, shift  +9,035.098      +20.991
+rxtl, func         +8.712          +21.741
+rxtl, shift        +7,712.117      +21.741
+=================  ==============  ==============
+
+The bank's functional setup reads -12.9 ps there on the flow's extraction
+and +2.7 ps at sign-off on its own extraction, where sign-off also picks
+its own reference register for the port budgets. The top's files first
+failed the read-back on the two warnings that its constraints themselves
+give on the bound from the flit check's spare status pin; the check now
+fails only on a warning that the mode's own SDC did not give. The flit
+check's files were written and read back on the database of run r9 before
+that change; they were not read back again.
+
+6 Not run or not finished
+=========================
+
+- The flit check's sign-off of run r9 stopped after LVS, power and RTL
+  (the machine ran out of memory). Its power and IR ran again on their own
+  for the summed drop; its timing, routing and DRC were not run on run r9.
+- The top's levels check was run on its own once the partitions' runs had
+  ended; with no whole run of the flit check it cannot pass.
+- The bank's ECO stage was not tried again to clear its inner-edge
+  markers, and the top was not laid out again for its tie runs: both need a
+  layout run and sign-off of their own.

@@ -53,7 +53,9 @@ slew limit and the ECO stage's hold buffers left more nets than tracks.
 The top misses LVS on 4 shorts that are the bank's (its pins
 `out_data[1019]` and `out_data[1020]`), and electrical on 100 slews of the
 outer banks' tied chain inputs (worst 0.465 ns against 0.320 ns), which the
-heavier chain inputs of bank r10 overload. The flit check of run r9 misses
+heavier chain inputs of bank r10 overload, and DRC (344 markers in the
+windows drawn, 343 of them inside the flit check's crowded window, as in run
+t5). The flit check of run r9 misses
 LVS (552 shorts) where the walk tables' columns over-ask M2, M4 and M6, as
 in run r8, and mutants (25 of 30, where three survivors change terms that
 no input can set). Levels stays open while no partition passes a whole run.
@@ -88,7 +90,7 @@ extraction unless it says sign-off. Run names refer to
 | | rxtl | flow: setup +8.7 ps at SS, hold +21.7 ps at SS and +10.3 ps at FF; sign-off: setup +9.2 ps at SS and hold +7.6 ps at FF, met at every corner in both modes, through the bank's views (estimate) | t9 (15edef0) | met (estimate) |
 | Routing on M2 to M6, DRC clean | flit_check | overflow 58,162 tracks on 44,664 gcell edges, 7,651 router violations and 10 wiring faults; sign-off LVS 552 shorts (r9); sign-off routing 9,525 markers (1,368 shorts) and DRC 434 markers on run r8, in the walk tables' columns; no open net | r9, r8 | open |
 | | queue_bank | overflow 21,004 tracks on 16,992 edges, 561 router violations after the ECO stage; sign-off: 659 markers (169 shorts), 22 DRC markers in the 84 windows drawn, 87 LVS shorts, nearly all at the inner edge under the north macro row | r10 | open |
-| | rxtl | overflow 487 tracks, router clean; sign-off LVS: 4 shorts, the bank's own at its pins out_data[1019] and [1020]; DRC: see signoff/pending | t9 | open |
+| | rxtl | overflow 487 tracks, router clean; sign-off routing passes; LVS: 4 shorts, the bank's own at its pins out_data[1019] and [1020]; DRC: 344 markers in the 520 windows drawn, 343 inside the flit check and one at the bank's inner-edge spot | t9 | open |
 | Cells (estimate 65,000 / 50,000 / 30,000) | flit_check | 95,042 synthesized, 148,299 laid out | b03f2b1, r9 | estimate corrected, see the specification |
 | | queue_bank | 49,411 synthesized, 93,064 laid out | a4d30bc, r10 | |
 | | rxtl | 16,029 own synthesized, 34,533 laid out | t9 | |
@@ -104,10 +106,10 @@ extraction unless it says sign-off. Run names refer to
 | Input 128 and output 128 bytes per cycle | rxtl | in 128.00 over the beat cycles (122.13 over all cycles at the link rate); out 128.00 on the 256/512 mix and on 128-byte posted writes | aa7860c | met in the bench |
 | Coverage 90% lines and branches | all | 100% lines and branches at every level | aa7860c | met, in CI |
 | Mutants 26 of 30, control 14 of 20 | all | sign-off passes at the top (t9) and the bank (r10); flit check 25 of 30 and 20 of 20, three survivors that no input can reach | t9, r10, 5b61c6c | open at the flit check |
-| Netlist equal to the RTL | all | sign-off's equivalence and RTL checks pass at every level; the equivalence proof of the routed top (run t4) is conclusive now and proves it equal | t7, r8, r7, 8b015e1 | met |
+| Netlist equal to the RTL | all | sign-off's equivalence and RTL checks pass at every level | t9, r10, r9 | met |
 | No control output unknown after reset | all | passes at every level | 1410e15 | met |
-| Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | bank 0.29% and flit check 0.17% (their sign-off); top VDD 0.33% and VSS 0.39% (t7 sign-off); summed over the levels 0.62% (VDD) and 0.63% (VSS) | r8, r7, t7 | met |
-| Flat timing across the levels | all | func setup +6.6 ps at SS, hold +8.8 ps at SS and +5.0 ps at FF; shift hold +13.1 ps at SS and +6.0 ps at FF; boundary paths +22.3 ps (setup) and +13.2 ps (hold at FF) | t7 | met |
+| Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | sign-off: bank VDD 2.11 mV and VSS 1.73 mV (0.30% and 0.25%), flit check 0.17% and 0.16% (power and IR alone), top 0.30% and 0.28%; summed over the levels: IRSUM | r10, r9, t9 | met at each level |
+| Flat timing across the levels | all | func setup +5.4 ps at SS, hold +9.0 ps at SS and +4.4 ps at FF; shift hold +13.1 ps at SS and +6.0 ps at FF; boundary paths +26.5 ps (setup) and +17.4 ps (hold at FF); estimate, with the macros' typical views scaled | t9 | met (estimate) |
 | Metal-only respin | all | hooks in the RTL (kept AO21 and tie cells, spare status bit) | | open |
 
 ## Building and testing
