@@ -159,6 +159,16 @@ chain inputs of the outer banks (worst ``u_bank3/out_in_data[110]`` at
 3,016 fF in all, against 2,222 fF in run r9, with up to 16.5 fF a pin, more
 than the top's tie runs were sized for.
 
+The bank's run ended SIGNOFF FAIL on routing, DRC, LVS, its stale slew
+row and the record of the bench's three new credit-loop figures, which
+runs/signoff.csv does not hold (23 groups passed). The top's run of every
+check but DRC and levels ended SIGNOFF FAIL on LVS and electrical (25
+groups passed, IR 0.30% on VDD and 0.28% on VSS, goals 128 bytes per cycle
+in and out); its DRC alone found 344 markers in the 520 windows drawn, 343
+inside the flit check's crowded window (x 506 to 515 um, y 69 to 78 um)
+and one at the bank's inner-edge spot; its levels check alone stays open.
+The drop summed over the levels is 0.60% on VDD and 0.53% on VSS.
+
 The flit check's full run on run r9 was ended by the machine running out of
 memory, with four sign-off runs and the flat timing side by side, after
 LVS (552 shorts; run r8: 554), power and RTL. Its routing and DRC were not
@@ -214,8 +224,9 @@ that change; they were not read back again.
 - The flit check's sign-off of run r9 stopped after LVS, power and RTL
   (the machine ran out of memory). Its power and IR ran again on their own
   for the summed drop; its timing, routing and DRC were not run on run r9.
-- The top's levels check was run on its own once the partitions' runs had
-  ended; with no whole run of the flit check it cannot pass.
+- The top's levels check ran on its own once the bank's run had ended;
+  with no whole run of the flit check it cannot pass.
+- No run was recorded with --record.
 - The bank's ECO stage was not tried again to clear its inner-edge
   markers, and the top was not laid out again for its tie runs: both need a
   layout run and sign-off of their own.

@@ -30,13 +30,11 @@ r10) and [doc/images/flit_check_routed.png](doc/images/flit_check_routed.png)
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit fee8a87 (see
-the specification, section Design). Every level reaches GDS. In this round
-the SRAM macros are timed with derates taken from the kit's own register
-scaling (x1.47 at SS, x0.72 at FF, with 5% OCV on top), the register
-file's crossings follow the rule that a held word changes only when its
-own handshake captures it, and the bank's layout holds slews to 200 ps.
-Runs r9 (flit check), r10 (bank) and t9 (top) were built from these
-commits, and the sign-off command ran on the bank of run r10 in full, on
+the specification, section Design). Every level reaches GDS. The SRAM
+macros are timed with derates taken from the kit's own register scaling
+(x1.47 at SS, x0.72 at FF, with 5% OCV on top), and the bank's layout holds
+slews to 200 ps. Runs r9 (flit check), r10 (bank) and t9 (top) are the
+current layouts. The sign-off command ran on the bank of run r10 in full, on
 everything but DRC and levels of the top of run t9, and on the top's DRC
 alone (see the record of runs r9 to t9). The flit check's full run was
 ended by the machine running out of memory after LVS, power and RTL.
@@ -51,18 +49,17 @@ estimates. The bank misses routing (659 markers, 169 of them shorts), DRC
 logic column at its inner edge under the north macro row, where the
 slew limit and the ECO stage's hold buffers left more nets than tracks.
 The top misses LVS on 4 shorts that are the bank's (its pins
-`out_data[1019]` and `out_data[1020]`), and electrical on 100 slews of the
+`out_data[1019]` and `out_data[1020]`), electrical on 100 slews of the
 outer banks' tied chain inputs (worst 0.465 ns against 0.320 ns), which the
 heavier chain inputs of bank r10 overload, and DRC (344 markers in the
-windows drawn, 343 of them inside the flit check's crowded window, as in run
-t5). The flit check of run r9 misses
-LVS (552 shorts) where the walk tables' columns over-ask M2, M4 and M6, as
-in run r8, and mutants (25 of 30, where three survivors change terms that
+windows drawn, 343 of them inside the flit check's crowded window). The
+flit check of run r9 misses LVS (552 shorts) where the walk tables' columns
+over-ask M2, M4 and M6, and mutants (25 of 30, where three survivors change terms that
 no input can set). Levels stays open while no partition passes a whole run.
 Flat timing of run t9 meets setup (+5.4 ps at SS) and hold (+4.4 ps at
 FF) across the levels in both modes. All eleven testbench runs pass, the
-new counters run among them, which fails on the register file as it was
-before this round. Every miss stands in `signoff/pending` with its figure,
+counters run among them (counter registers and SEQ across a reset of one
+domain). Every miss stands in `signoff/pending` with its figure,
 and `runs/` records the runs.
 
 CI (`make -j4 -Otarget ci`) runs the function checks with coverage and the
@@ -108,7 +105,7 @@ extraction unless it says sign-off. Run names refer to
 | Mutants 26 of 30, control 14 of 20 | all | sign-off passes at the top (t9) and the bank (r10); flit check 25 of 30 and 20 of 20, three survivors that no input can reach | t9, r10, 5b61c6c | open at the flit check |
 | Netlist equal to the RTL | all | sign-off's equivalence and RTL checks pass at every level | t9, r10, r9 | met |
 | No control output unknown after reset | all | passes at every level | 1410e15 | met |
-| Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | sign-off: bank VDD 2.11 mV and VSS 1.73 mV (0.30% and 0.25%), flit check 0.17% and 0.16% (power and IR alone), top 0.30% and 0.28%; summed over the levels: IRSUM | r10, r9, t9 | met at each level |
+| Static IR drop 2.5% per rail (0.8% a partition, 1.7% the top) | all | sign-off: bank VDD 2.11 mV and VSS 1.73 mV (0.30% and 0.25%), flit check 0.17% and 0.16% (power and IR alone), top 0.30% and 0.28%; summed over the levels (worst partition and top): VDD 0.60% (4.19 mV) and VSS 0.53% (3.71 mV) | r10, r9, t9 | met |
 | Flat timing across the levels | all | func setup +5.4 ps at SS, hold +9.0 ps at SS and +4.4 ps at FF; shift hold +13.1 ps at SS and +6.0 ps at FF; boundary paths +26.5 ps (setup) and +17.4 ps (hold at FF); estimate, with the macros' typical views scaled | t9 | met (estimate) |
 | Metal-only respin | all | hooks in the RTL (kept AO21 and tie cells, spare status bit) | | open |
 
