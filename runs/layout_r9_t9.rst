@@ -230,3 +230,22 @@ that change; they were not read back again.
 - The bank's ECO stage was not tried again to clear its inner-edge
   markers, and the top was not laid out again for its tie runs: both need a
   layout run and sign-off of their own.
+
+7 Weaknesses
+============
+
+- The bench is zero-delay, so a held word sampled while it changes cannot
+  be seen. Of the faults mended in the register file, the clear choice
+  cleared by ``hresetn`` and a snapshot capture in the core's reset give no
+  difference at the ports of their own (each looks like a lost request, or
+  is hidden behind the counters' own reset); the counters run catches the
+  other faults, and these two rest on the rule that the crossing entry and
+  the constraints state.
+- The counters run's phase search relies on the bench's own clock periods
+  and gives up after 64 edges; at other periods some phases may not occur.
+- The hand-off SDC names the reference register picked at SS on the flow's
+  extraction, while sign-off picks its own at each corner on its own
+  extraction: on the bank of run r10 the hand-off session reads setup
+  -12.9 ps where sign-off reads +2.7 ps, about 1 ps of it from the register
+  and the rest from the extraction. The files are in ps and fF with no
+  set_units line.
