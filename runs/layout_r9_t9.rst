@@ -246,6 +246,7 @@ that change; they were not read back again.
 - The hand-off SDC names the reference register picked at SS on the flow's
   extraction, while sign-off picks its own at each corner on its own
   extraction: on the bank of run r10 the hand-off session reads setup
-  -12.9 ps where sign-off reads +2.7 ps, about 1 ps of it from the register
-  and the rest from the extraction. The files are in ps and fF with no
-  set_units line.
+  -12.9 ps where sign-off reads +2.7 ps. On the bank of run r9, read with
+  sign-off's own extraction, the hand-off file gave -15.2 ps against
+  sign-off's -14.1 ps, so most of such a gap comes from the extraction. The
+  files are in ps and fF with no set_units line.
