@@ -90,28 +90,27 @@ if {![dict exists $expected setup_wns] || ![dict exists $expected hold_wns]} {
   give_up "$figures_file holds no setup and hold slack"
 }
 
+# Lines of a kind that the writing session did not have
+proc unexpected {kind lines} {
+  set added {}
+  foreach line $lines {
+    if {![dict exists $::expected $kind] || $line ni [dict get $::expected $kind]} {
+      lappend added $line
+    }
+  }
+  return $added
+}
+
 # Only a message that reading the mode's SDC did not give counts, compared
 # without its file and line.
 if {[info exists read_messages]} {
-  set added {}
-  foreach message $read_messages {
-    set text [regsub {\S+ line \d+, } $message {}]
-    if {![dict exists $expected read_sdc] || $text ni [dict get $expected read_sdc]} {
-      lappend added $message
-    }
-  }
+  set added [unexpected read_sdc [lmap message $read_messages {regsub {\S+ line \d+, } $message {}}]]
   report [expr {[llength $added] == 0}] handoff_read \
     [expr {[llength $added] ? "[llength $added] new messages, first: [lindex $added 0]" : "read without a message that the mode's SDC did not give"}]
 }
 
 sta::with_output_to_variable setup_text {check_setup}
-set added {}
-foreach line [split $setup_text "\n"] {
-  if {[string match Warning* $line]
-      && (![dict exists $expected check_setup] || $line ni [dict get $expected check_setup])} {
-    lappend added $line
-  }
-}
+set added [unexpected check_setup [lsearch -all -inline -glob [split $setup_text "\n"] Warning*]]
 report [expr {[llength $added] == 0}] handoff_setup \
   [expr {[llength $added] ? "check_setup adds: [join $added {; }]" : "check_setup no worse than with the mode's SDC"}]
 

@@ -1336,9 +1336,19 @@ module rxtl_tb;
       end
       ahb_read(REG_SNAPSHOT, data);
     end
+    read_counters(values);
+  endtask
+
+  task automatic read_counters(output logic [31:0] values[8]);
     for (int i = 0; i < 8; i++)
       ahb_read(REG_CNT_BASE + 12'(4 * i), values[i]);
   endtask
+
+  function automatic string counter_name(int index);
+    string names[8];
+    names = '{"CORRECTED", "CRC_FAIL", "NAK", "ACCEPTED", "RO_HELD", "TLP_P", "TLP_NP", "TLP_CPL"};
+    return names[index];
+  endfunction
 
   function automatic int expected_counter(int index);
     case (index)
@@ -1357,22 +1367,7 @@ module rxtl_tb;
   // sent, and no counter may read unknown.
   task automatic check_counters(string when, bit clearing);
     logic [31:0] values[8];
-    bit          pending_seen;
-    int          expected;
-    string       names[8];
-    names = '{"CORRECTED", "CRC_FAIL", "NAK", "ACCEPTED", "RO_HELD", "TLP_P", "TLP_NP", "TLP_CPL"};
-    snapshot(values, pending_seen);
-    for (int i = 0; i < 8; i++) begin
-      expected = expected_counter(i) - counter_base[i];
-      if ($isunknown(values[i]))
-        fail($sformatf("%s: CNT_%s reads %h", when, names[i], values[i]));
-      else if (!(i == CNT_RO_HELD && ro_sent) && int'(values[i]) != expected)
-        fail($sformatf("%s: CNT_%s %0d, expected %0d", when, names[i], values[i], expected));
-    end
-    if (clearing) begin
-      for (int i = 0; i < 8; i++)
-        counter_base[i] = expected_counter(i);
-    end
+    checked_snapshot(when, clearing, values);
   endtask
 
   task automatic check_status(string when);
@@ -3188,39 +3183,28 @@ module rxtl_tb;
   // Test: counter registers and SEQ across a reset of one domain
   // ==========================================================================
 
-  function automatic string counter_name(int index);
-    string names[8];
-    names = '{"CORRECTED", "CRC_FAIL", "NAK", "ACCEPTED", "RO_HELD", "TLP_P", "TLP_NP", "TLP_CPL"};
-    return names[index];
-  endfunction
-
   // Counts since the last clearing snapshot, as a new snapshot must show them
   function automatic void bench_counts(output logic [31:0] counts[8]);
     for (int i = 0; i < 8; i++)
       counts[i] = 32'(expected_counter(i) - counter_base[i]);
   endfunction
 
-  task automatic read_counters(output logic [31:0] values[8]);
-    for (int i = 0; i < 8; i++)
-      ahb_read(REG_CNT_BASE + 12'(4 * i), values[i]);
-  endtask
-
   // RO_HELD is left out once an RO completion was sent
+  function automatic bit counter_wrong(int index, logic [31:0] value, logic [31:0] expected);
+    return $isunknown(value) || (!(index == CNT_RO_HELD && ro_sent) && value != expected);
+  endfunction
+
   function automatic bit counters_match(logic [31:0] values[8], logic [31:0] expected[8]);
-    for (int i = 0; i < 8; i++) begin
-      if ($isunknown(values[i]))
+    for (int i = 0; i < 8; i++)
+      if (counter_wrong(i, values[i], expected[i]))
         return 1'b0;
-      if (!(i == CNT_RO_HELD && ro_sent) && values[i] != expected[i])
-        return 1'b0;
-    end
     return 1'b1;
   endfunction
 
   function automatic void expect_counters(string when, logic [31:0] values[8], logic [31:0] expected[8]);
-    for (int i = 0; i < 8; i++) begin
-      if ($isunknown(values[i]) || (!(i == CNT_RO_HELD && ro_sent) && values[i] != expected[i]))
+    for (int i = 0; i < 8; i++)
+      if (counter_wrong(i, values[i], expected[i]))
         fail($sformatf("%s: CNT_%s reads %0d, expected %0d", when, counter_name(i), values[i], expected[i]));
-    end
   endfunction
 
   function automatic void zero_counts(output logic [31:0] counts[8]);
@@ -3257,28 +3241,28 @@ module rxtl_tb;
   // reads wait 4 clk edges for the core to enter reset and 8 hclk cycles more,
   // so rst_n stays low well past its minimum length.
   task automatic reads_in_clk_reset(string when, int seq_kept);
-    logic [31:0] values[8];
-    logic [31:0] zeros[8];
-    zero_counts(zeros);
     repeat (4) @(posedge clk);
     hclk_wait(8);
-    ahb_expect(REG_SEQ, 32'(seq_kept), 32'hFFFF_FFFF, $sformatf("SEQ with rst_n low, %s", when));
-    read_counters(values);
-    expect_counters($sformatf("with rst_n low, %s", when), values, zeros);
+    expect_seq_and_zeros(seq_kept, $sformatf("SEQ with rst_n low, %s", when), $sformatf("with rst_n low, %s", when));
   endtask
 
   // After E4 with no traffic: SEQ shows E within 8 hclk cycles, and every
   // counter register reads 0 until a snapshot is taken
   task automatic reads_after_clk_reset(string when);
-    logic [31:0] values[8];
-    logic [31:0] zeros[8];
-    zero_counts(zeros);
     wait_released();
     // A read started after 5 hclk cycles samples its data at the 8th edge
     hclk_wait(5);
-    ahb_expect(REG_SEQ, 32'(receiver.expected), 32'hFFFF_FFFF, $sformatf("SEQ 8 hclk cycles after E4, %s", when));
+    expect_seq_and_zeros(receiver.expected, $sformatf("SEQ 8 hclk cycles after E4, %s", when),
+                         $sformatf("after rst_n, %s", when));
+  endtask
+
+  task automatic expect_seq_and_zeros(int seq, string seq_when, string counters_when);
+    logic [31:0] values[8];
+    logic [31:0] zeros[8];
+    zero_counts(zeros);
+    ahb_expect(REG_SEQ, 32'(seq), 32'hFFFF_FFFF, seq_when);
     read_counters(values);
-    expect_counters($sformatf("after rst_n, %s", when), values, zeros);
+    expect_counters(counters_when, values, zeros);
   endtask
 
   // One read of SEQ in every hclk cycle until it shows the model's E, so
@@ -3398,9 +3382,19 @@ module rxtl_tb;
     end
   endtask
 
+  // A snapshot, then hresetn alone, after which the registers still hold it
+  task automatic snapshot_across_hclk_reset(string name, bit clearing);
+    logic [31:0] kept[8];
+    logic [31:0] values[8];
+    checked_snapshot($sformatf("%s before hresetn", name), clearing, kept);
+    hclk_reset(4, 1'b0);
+    @(posedge hclk);
+    read_counters(values);
+    expect_counters($sformatf("%s after hresetn alone", name), values, kept);
+  endtask
+
   task automatic test_counters();
     logic [31:0] values[8];
-    logic [31:0] kept[8];
     int          seq_kept;
     watchdog_cycles = 40000;
     start_run();
@@ -3425,11 +3419,7 @@ module rxtl_tb;
     // hresetn alone keeps the counter registers
     accept_flits(93);
     small_traffic();
-    checked_snapshot("snapshot before hresetn", 1'b0, kept);
-    hclk_reset(4, 1'b0);
-    @(posedge hclk);
-    read_counters(values);
-    expect_counters("after hresetn alone", values, kept);
+    snapshot_across_hclk_reset("snapshot", 1'b0);
     ahb_expect(REG_SNAPSHOT, 32'h0, 32'hFFFF_FFFF, "SNAPSHOT after hresetn alone");
     check_counters("snapshot after hresetn alone", 1'b0);
 
@@ -3438,11 +3428,7 @@ module rxtl_tb;
     ahb_write(REG_CTRL, 32'h1);
     accept_flits(37);
     small_traffic();
-    checked_snapshot("clearing snapshot before hresetn", 1'b1, kept);
-    hclk_reset(4, 1'b0);
-    @(posedge hclk);
-    read_counters(values);
-    expect_counters("clearing snapshot after hresetn alone", values, kept);
+    snapshot_across_hclk_reset("clearing snapshot", 1'b1);
     ahb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after hresetn alone");
     accept_flits(22);
     checked_snapshot("snapshot of 22 flits after a clearing snapshot and hresetn", 1'b0, values);
