@@ -619,11 +619,12 @@ at most 10 cycles, and smaller TLPs need a shorter loop in proportion.
 The port's own part of the loop runs from the edge that takes beat 0 of the
 flit that carries a TLP to the step of the header limit on ``txl_fc_`` that
 returns its credit, with the fabric taking TLPs at once. It is 16 cycles for
-a non-posted request and for a posted request without data, whose credit
-returns at the split. It is 30 cycles for a posted request or a completion
-with data while the link partner holds its whole data allowance, because the
-lines of its data leave room for the full header allowance only at its pop
-(testbench, credits run).
+a TLP whose credit returns at the split: a TLP without data, a non-posted
+request, and a TLP whose data credits are a multiple of 8. Another posted
+request or completion with data, while the link partner holds its whole data
+allowance, returns its credit at its pop, 30 cycles after the edge that takes
+the beat holding its last DW, because the lines of its data leave room for the
+full header allowance only then (testbench, credits run).
 
 The bank of a TLP follows the count of stored TLPs of every class, so the link
 partner can steer any outstanding TLP to any bank by sending TLPs of other
