@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] sdc_messages.tcl]
 set mode $::env(MODE)
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
@@ -32,17 +33,14 @@ sta::with_output_to_variable setup_text {check_setup}
 
 set figures [list [format "setup_wns %.3f" [sta::worst_slack -max]] \
                  [format "hold_wns %.3f" [sta::worst_slack -min]]]
-foreach line [split $setup_text "\n"] {
-  if {[string match Warning* $line]} {
-    lappend figures "check_setup $line"
-  }
+foreach warning [check_setup_warnings $setup_text] {
+  lappend figures "check_setup $warning"
 }
 
-# The mode's own warnings, without their file and line, which differ in the
-# written file: the top's bound from the flit check's spare status pin is
-# one.
-foreach message [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $read_text] {
-  lappend figures "read_sdc [regsub {\S+ line \d+, } $message {}]"
+# The mode's own warnings: the top's bound from the flit check's spare status
+# pin is one.
+foreach message [read_sdc_messages $read_text] {
+  lappend figures "read_sdc $message"
 }
 
 file mkdir $results/reports

@@ -56,6 +56,7 @@ foreach needed [list $results/6_final.odb $results/6_final.spef $figures_file] {
   }
 }
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow sdc_messages.tcl]
 read_db $results/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -65,7 +66,7 @@ read_db $results/6_final.odb
 if {[catch {sta::with_output_to_variable read_text [list read_sdc $sdc]} message]} {
   report 0 handoff_read "$sdc: $message"
 } else {
-  set read_messages [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $read_text]
+  set read_messages [read_sdc_messages $read_text]
 }
 read_spef $results/6_final.spef
 
@@ -104,13 +105,13 @@ proc unexpected {kind lines} {
 # Only a message that reading the mode's SDC did not give counts, compared
 # without its file and line.
 if {[info exists read_messages]} {
-  set added [unexpected read_sdc [lmap message $read_messages {regsub {\S+ line \d+, } $message {}}]]
+  set added [unexpected read_sdc $read_messages]
   report [expr {[llength $added] == 0}] handoff_read \
     [expr {[llength $added] ? "[llength $added] new messages, first: [lindex $added 0]" : "read without a message that the mode's SDC did not give"}]
 }
 
 sta::with_output_to_variable setup_text {check_setup}
-set added [unexpected check_setup [lsearch -all -inline -glob [split $setup_text "\n"] Warning*]]
+set added [unexpected check_setup [check_setup_warnings $setup_text]]
 report [expr {[llength $added] == 0}] handoff_setup \
   [expr {[llength $added] ? "check_setup adds: [join $added {; }]" : "check_setup no worse than with the mode's SDC"}]
 
